@@ -36,7 +36,11 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # PARTITION GRID
 # Over the partition the mesh carries VDD_DEC on the VDD tracks and VSS on the VSS tracks, joined to the
 # partition's M7 pins. A macro grid counts its offsets from the instance's origin, so they are taken from
-# the die's mesh.
+# the die's mesh. The bumps over the partition feed about 60 mA of VDD_DEC and return it on VSS with the top's
+# own current; with one strap of each net every 12.5 um on M8 and M9 that dropped 2.9% of VDD_DEC and 2.7% of
+# VSS. So each net has a second strap a quarter pitch after the first, on both layers: VDD_DEC, VDD_DEC, VSS,
+# VSS every 3.125 um. The first strap of each pair stays on the die's track, where the ground joins below
+# need it. M8 is at most 2 um wide, and wider straps alone gave too little.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set partition [$block findInst u_core]
@@ -46,10 +50,11 @@ set offset_x [expr {fmod($mesh_offset + double([$core_box xMin] - $partition_x) 
 set offset_y [expr {fmod($mesh_offset + double([$core_box yMin] - $partition_y) / $dbu + 100 * $mesh_pitch, $mesh_pitch)}]
 
 define_pdn_grid -name partition_grid -macro -instances {^u_core$} -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid partition_grid -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
-  -offset $offset_y -nets [list $switched_net $ground_net]
-add_pdn_stripe -grid partition_grid -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
-  -offset $offset_x -nets [list $switched_net $ground_net]
+foreach {layer offset} [list M8 $offset_y M9 $offset_x] {
+  add_pdn_stripe -grid partition_grid -layer $layer -width $mesh_width -pitch $mesh_pitch \
+    -spacing [expr {$mesh_pitch / 4 - $mesh_width}] -offset $offset \
+    -nets [list $switched_net $switched_net $ground_net $ground_net]
+}
 add_pdn_connect -grid partition_grid -layers {M7 M8}
 add_pdn_connect -grid partition_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
