@@ -36,11 +36,12 @@ early-top: $(FLOW_BUILD)/pdec/synth/pdec.v
 	signoff run signoff/pdec.toml --early $(FLOW_BUILD)/pdec/synth/pdec.v -j $(FLOW_THREADS) \
 	  --out $(SIGNOFF_BUILD)/pdec.early
 
-# Lock, design and bench at both levels; the partition through placement, with its proof and timing; early
-# sign-off of both levels; the floorplan check on the placed partition and on its broken case.
+# Lock, design, bench and line and branch coverage at both levels, with mutants at the top; the partition
+# through placement, with its proof and timing; early sign-off of both levels; the floorplan check on the placed
+# partition and on its broken case.
 flow-ci: tools-present
-	signoff run signoff/pdec_core.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(SIGNOFF_BUILD)/pdec_core.ci
-	signoff run signoff/pdec.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(SIGNOFF_BUILD)/pdec.ci
+	signoff run signoff/pdec_core.toml --only lock,design,bench,coverage -j $(FLOW_THREADS) --out $(SIGNOFF_BUILD)/pdec_core.ci
+	signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(SIGNOFF_BUILD)/pdec.ci
 	$(MAKE) place-core timing-core equiv-core
 	$(MAKE) check-floorplan-core check-floorplan-case
 	$(MAKE) early-core early-top
