@@ -9,6 +9,30 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 require_constrained
 
+# KEPT CELLS AND NETS
+# Cells that no repair may size, merge or remove, and the output nets of a block that no repair may buffer; the
+# flags travel in the database to every later stage.
+if {[info exists kept_cells]} {
+  set kept [get_cells $kept_cells]
+  if {![llength $kept]} {
+    error "no cell matches $kept_cells"
+  }
+  set_dont_touch $kept
+  puts "kept cells: [llength $kept]"
+}
+if {[info exists kept_block_outputs]} {
+  set kept_nets 0
+  foreach term [[[ord::get_db_block] findInst $kept_block_outputs] getITerms] {
+    if {[[$term getMTerm] getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+    [$term getNet] setDoNotTouch 1
+    incr kept_nets
+  }
+  if {!$kept_nets} {
+    error "$kept_block_outputs drives no net"
+  }
+  puts "kept output nets of $kept_block_outputs: $kept_nets"
+}
+
 # OUTLINE
 # Core width and height snap to whole sites and rows; the die adds a margin for the pins.
 set site_width 0.054

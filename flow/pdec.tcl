@@ -93,6 +93,15 @@ set supply_nets {VDD VDD_DEC VSS}
 set bump_nets {VDD_DEC}
 set grid_pin_layer M9
 
+# POWER INTENT
+# The power intent's clamps (one AND2 on each partition output, in the parent) stay as synthesis drew them, and
+# the nets from the partition's outputs to the clamps get no buffer: a buffer there would sit on VDD with an
+# input that floats while VDD_DEC is off. Before they were kept, repair had merged 54 of the 171 clamps into the
+# logic behind them and fed three partition outputs to other logic ahead of their clamps. The core clock gate
+# is not kept: the tree builder then took it for a sink, and the partition's clock pin moved from 99 to 268 ps.
+set kept_cells {u_clamps.*}
+set kept_block_outputs u_core
+
 # SCAN
 # Chains keep to one clock and one rail: scan_in[7:0] pass straight to the partition's chains, three chains
 # take the top's clk_dec flops and one its hclk flops.

@@ -15,9 +15,9 @@ CHECK_CORE_MODELS := $(call check_design,designs/pdec_core.json,[m["model"] for 
 latest_stage = $(shell $(PYTHON) $(CHECK_SCRIPTS)/latest_stage.py $(FLOW_BUILD)/$(1)/layout --suffix $(2) --first $(3) 2> /dev/null)
 
 .PHONY: check-fourstate check-fourstate-case check-slvt check-slvt-case check-scan check-scan-case \
-  check-poweroff check-poweroff-case checks
+  check-poweroff check-poweroff-case check-isolation check-isolation-case checks
 
-checks: check-fourstate check-poweroff
+checks: check-fourstate check-poweroff check-isolation
 	$(MAKE) check-slvt LEVEL=pdec_core
 	$(MAKE) check-slvt LEVEL=pdec
 	$(MAKE) check-scan LEVEL=pdec_core
@@ -140,3 +140,33 @@ check-poweroff-case:
 	  > $(CHECKS_BUILD)/poweroff_early_off.txt 2>&1; then echo "check-poweroff passed an early power-off"; exit 1; fi
 	@grep -m 3 'POWEROFF FAIL' $(CHECKS_BUILD)/poweroff_early_off.txt
 	@echo "check-poweroff fails on an early power-off, as it must"
+
+# POWER INTENT ON THE LAYOUT
+# The supply crossings that the layout tool finds in the routed top with the design's UPF, judged with the routed
+# netlist: a clamp on each partition output, the clamps' enables from the isolation register and test mode only,
+# and the core clock gate between its enable register and the partition's clock pin. The case plants an OR2 in
+# place of a clamp, and a clamp enabled from a partition output, and each must fail.
+ISOLATION_BUILD := $(CHECKS_BUILD)/isolation
+ISOLATION_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+  $(FLOW_BUILD)/pdec_core/views/pdec_core.lef
+ISOLATION_ARGS = --crossings $(FLOW_BUILD)/pdec/layout/10_final.crossings.txt $(addprefix --lef ,$(ISOLATION_LEFS))
+
+check-isolation: $(FLOW_BUILD)/pdec/layout/10_final.crossings.txt
+	@mkdir -p $(ISOLATION_BUILD)
+	@$(PYTHON) scripts/power/check_isolation.py --netlist $(FLOW_BUILD)/pdec/layout/10_final.v $(ISOLATION_ARGS) \
+	  | tee $(ISOLATION_BUILD)/isolation.txt; exit $${PIPESTATUS[0]}
+
+check-isolation-case: $(FLOW_BUILD)/pdec/layout/10_final.crossings.txt
+	@mkdir -p $(ISOLATION_BUILD)
+	@for fault in or_clamp raw_enable; do \
+	  $(PYTHON) scripts/power/break_isolation.py --netlist $(FLOW_BUILD)/pdec/layout/10_final.v --fault $$fault \
+	    --out $(ISOLATION_BUILD)/$$fault.v > /dev/null || exit 1; \
+	  if $(PYTHON) scripts/power/check_isolation.py --netlist $(ISOLATION_BUILD)/$$fault.v $(ISOLATION_ARGS) \
+	    > $(ISOLATION_BUILD)/$$fault.txt 2>&1; then echo "check-isolation passed $$fault"; exit 1; fi; \
+	done
+	@grep -m 1 "ISOLATION FAIL: partition output .* goes to OR2x2" $(ISOLATION_BUILD)/or_clamp.txt \
+	  || { echo "check-isolation failed on or_clamp without naming the clamp"; exit 1; }
+	@grep -m 1 "ISOLATION FAIL: the clamps' enables come from .*pdec_core u_core" $(ISOLATION_BUILD)/raw_enable.txt \
+	  || { echo "check-isolation failed on raw_enable without naming the partition"; exit 1; }
+	@echo "check-isolation fails on an OR2 clamp and on a clamp enabled from the partition, as it must"
