@@ -127,6 +127,13 @@ groute-top: $(FLOW_BUILD)/pdec/layout/8_groute.odb
 route-top: $(FLOW_BUILD)/pdec/layout/9_route.odb
 final-top: $(FLOW_BUILD)/pdec/layout/10_final.odb
 
+# POWER INTENT ON THE LAYOUT
+# The routed top read with the design's UPF; the supply crossings that it lists feed make check-isolation.
+$(FLOW_BUILD)/pdec/layout/10_final.crossings.txt: $(FLOW_BUILD)/pdec/layout/10_final.odb flow/isolation.tcl upf/pdec.upf
+	$(call flow_env,pdec) FLOW_STAGE=10_final FLOW_UPF=upf/pdec.upf $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/isolation.tcl \
+	  > $(FLOW_BUILD)/pdec/layout/isolation.log 2>&1 || { tail -20 $(FLOW_BUILD)/pdec/layout/isolation.log; exit 1; }
+	tools/check_log.sh $(FLOW_BUILD)/pdec/layout/isolation.log
+
 # EQUIVALENCE
 # The placed netlist against the RTL, in functional mode: scan_en held at 0, the stitched scan outputs taken off
 # both sides. eqcheck refuses inputs in its working folder and paths through links, so it runs in the real folder.
