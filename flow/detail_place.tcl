@@ -12,6 +12,22 @@ set_dont_use $dont_use
 # A buffer at each port, so that no port meets logic directly: the raw macro data and the scan inputs entered
 # their first flops unbuffered, and chan_rd left through a net that also fed logic inside, at 276 ps of slew.
 buffer_ports
+# buffer_ports leaves alone a port that a kept cell drives (the clamps on the partition's scan outputs), so those
+# get their buffer here.
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+  set net [$term getNet]
+  foreach pin [$net getITerms] {
+    set driver [$pin getInst]
+    if {[$pin isOutputSignal] && [$driver isDoNotTouch]} {
+      # The tool will not buffer after a kept driver, so the flag is lifted for the insertion alone.
+      $driver setDoNotTouch 0
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net
+      $driver setDoNotTouch 1
+      puts "port buffer after kept cell [$driver getName] on [$term getName]"
+    }
+  }
+}
 
 # ELECTRICAL REPAIR
 # Slew, capacitance and fanout first, on wires estimated from the global placement. The scan enable and the

@@ -128,6 +128,9 @@ set macro_clock_pins {clk}
 
 # TIMING REPAIR
 set hold_margin 16
+# The routes of the top lost up to 24 ps of hold against the placed estimate on a scan input's first flop, so
+# the routed database is repaired again with this margin.
+set routed_hold_margin 10
 
 # BOUNDARY REPORT
 # A raw reset pin switches at any point of the cycle, so its paths into the partition carry no arrival that a
