@@ -462,7 +462,9 @@ The UPF names PD_TOP and PD_CORE and puts an isolation strategy on the
 PD_CORE outputs that matches the clamps drawn in the RTL. Every core
 output is clamped to 0 by an AND2 on the VDD side. The clamp enable is
 the isolation register (clk_dec, VDD) AND NOT ``test_mode``, so the
-core's scan outputs pass in test. While asleep, the channel LLRs, the
+core's scan outputs pass in test. The clamps are kept through layout as
+drawn (no cell merged with them and no buffer ahead of them), which the
+project's isolation check judges on the routed top. While asleep, the channel LLRs, the
 schedule and the bit-type map keep their contents on VDD. The core's
 memories are lost and not needed, since every decode starts from the
 channel LLRs.
@@ -605,7 +607,8 @@ The core area of the die is a 1.4:1 rectangle of 235.6 x 168.2 um, in
 which the standard cells and macros of both levels fill 52% of the area.
 The outline was first derived from the syntheses (about 228 x 163 um,
 below) and then from the placed cell areas, which had grown with scan,
-taps and repair. It is frozen with the sign-off limits at RTL freeze.
+taps and repair. It is frozen at RTL freeze, as a goal on the core area in the
+top's sign-off configuration.
 
 ::
 

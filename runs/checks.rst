@@ -1,5 +1,5 @@
-Project checks: four-state start-up, SLVT share, scan shift and power-off
-==========================================================================
+Project checks: four-state start-up, SLVT share, scan shift, power-off and power intent
+=======================================================================================
 
 These are the project's own checks of the targets that the sign-off command does not measure. Each is a
 make target in ``mk/checks.mk``, exits non-zero on a miss, and also fails when it cannot run (a missing
@@ -7,8 +7,9 @@ netlist, tool or model, a compile error, a time-out, or a log without its verdic
 ``-case`` target that runs it on a broken input and passes only when the check fails there. The scripts
 are in ``scripts/sim/`` and the benches in ``tb/extra/``.
 
-The figures below come from the netlists and layouts under ``build/flow`` at the time of the runs: the
-synthesized netlists of both levels and the routed stage ``10_final`` of both levels.
+The figures below come from the netlists and layouts under ``build/flow`` at commit ``41b2c42``: the
+synthesized netlists of both levels and the routed stage ``10_final`` of both levels (run 33 of the
+partition, run 34 of the top in ``runs/table.rst``).
 
 Results
 -------
@@ -17,15 +18,17 @@ Results
 check                                   figure                                                      result
 ======================================  ==========================================================  ======
 ``check-fourstate``                     227 hclk and 560 clk_dec edges judged, no unknown output    pass
-``check-slvt LEVEL=pdec_core``          3,473 SLVT of 50,947 cells, 6.82% (limit 25%)               pass
-``check-slvt LEVEL=pdec``               252 of 16,647, 1.51%; with the partition 3,725 of 67,594,   pass
-                                        5.51%
+``check-slvt LEVEL=pdec_core``          3,522 SLVT of 51,575 cells, 6.83% (limit 25%)               pass
+``check-slvt LEVEL=pdec``               253 of 16,785, 1.51%; with the partition 3,775 of 68,360,   pass
+                                        5.52%
 ``check-scan LEVEL=pdec_core``          8 chains of 1,135 to 1,136 flops, 9,083 flops               pass
 ``check-scan LEVEL=pdec``               12 chains, 8 through the partition, 4 of 314 to 808 flops   pass
 ``check-poweroff``, set ``rtl``         harq_512, both frames bit-exact, outputs known while off    pass
 ``check-poweroff``, set ``mixed``       harq_512, both frames bit-exact, outputs known while off    pass
 ``check-poweroff``, set ``synth``       as above                                                    pass
 ``check-poweroff``, set ``final``       as above                                                    pass
+``check-isolation``                     171 crossings from VDD_DEC, 171 clamps, enables from the    pass
+                                        isolation register and test_mode, clock gate in place
 ======================================  ==========================================================  ======
 
 Four-state start-up
@@ -159,6 +162,35 @@ concatenation whose bits are all known, so the bench reduces the bits instead.
 The check was seen to fail with ``POWEROFF_FAULT=early_off``, a power controller that takes the rail down
 as soon as it raises the request, before the clamps are set: ``dec_valid``, ``dec_last``, ``dec_crc_ok``
 and ``pwr_sleep_ack`` become unknown. ``make check-poweroff-case`` repeats it on the mixed set.
+
+Power intent on the routed top
+------------------------------
+
+``make check-isolation`` reads the routed top (``10_final``) in the layout tool with ``upf/pdec.upf`` and
+takes the list of nets that pass from one supply to another (``flow/isolation.tcl``), then judges that list
+against the routed netlist and the cells' abstracts (``scripts/power/check_isolation.py``):
+
+- the nets from VDD_DEC to the top are exactly the partition's outputs (171), and each has one load, the
+  A pin of a kit AND2 named as the RTL's clamp;
+- the clamps' B pins are driven by logic whose only sources are the isolation register
+  (``u_power_seq.isolate_q``) and the ``test_mode`` port;
+- the core clock gate is a kit ICG whose enable comes only from ``u_power_seq.clock_enable_q``, whose test
+  enable comes only from ``test_mode``, and whose gated clock alone reaches the partition's clock pin through
+  buffers.
+
+The tool reads the UPF but not its power-state expressions, and lists every crossing as bare, since the
+kit has no isolation cell and synthesis renames the isolation signal's net; the script therefore judges
+the clamps itself.
+
+The first run, on the routed top of commit ``cb3f349``, failed: 117 clamps for 171 outputs. Timing repair
+in placement had merged 54 clamps into the AND3 and NAND2 gates behind them, put one partition output
+through a buffer ahead of the logic, and fed three outputs both to their clamp and to other logic. Logic
+equivalence and the power-off run both held, since the enable still masks every path, but a cell on VDD
+then takes a floating input that the power intent does not name. The flow now sets the clamps and the
+partition's output nets dont_touch from the floorplan on, and buffers the scan outputs after their clamps
+by hand, since ``buffer_ports`` skips ports that a kept cell drives. The check then passed.
+``make check-isolation-case`` plants an OR2 in place of a clamp and a clamp enabled from a partition
+output, and the check fails on each, naming the cell and the partition.
 
 Open points
 -----------
