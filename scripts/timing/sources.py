@@ -14,10 +14,10 @@ def load_report(run):
         return None
 
 
-# Runs of the level that ran every check, newest first.
+# Runs of the level that ran every check, newest first: the sign-off's default folder and those named level.*.
 def whole_runs(signoff, level):
     found = []
-    for run in signoff.glob(level + ".*"):
+    for run in [signoff / level, *signoff.glob(level + ".*")]:
         report = load_report(run)
         if report and report.get("name") == level and report.get("not_run") == []:
             found.append(((run / "report.json").stat().st_mtime_ns, run))
