@@ -2,19 +2,19 @@ name,figure,value
 pdec,bench_decode_cycles,762
 pdec,bench_power_from_ns,4384
 pdec,bench_power_to_ns,17207
-pdec,cell_area_um2,2315.6
+pdec,cell_area_um2,2301.64
 pdec,core_area_um2,39630.6
 pdec,die_area_um2,40507.5
 pdec,excepted_endpoints,756
 pdec,exceptions,20
-pdec,hold_slack_ns,0.003885
+pdec,hold_slack_ns,0.012254
 pdec,max_delays_ns,1
 pdec,period_ns,1.01725
-pdec,power_mw,60.894
-pdec,setup_slack_ns,0.090075
+pdec,power_mw,60.9153
+pdec,setup_slack_ns,0.046867
 pdec,synth_cells,13026
 pdec,timed_endpoints,13596
-pdec,wire_length_um,133952
+pdec,wire_length_um,133994
 pdec_core,bench_decode_cycles,762
 pdec_core,bench_power_from_ns,4384
 pdec_core,bench_power_to_ns,17207
