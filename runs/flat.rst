@@ -18,12 +18,15 @@ not run): ``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``. ``FLAT_C
 ``10_final.v`` and ``10_final.spef`` of the level, and ``ir-sum`` fails. Every target prints its sources,
 and notes a flow netlist or DEF that has changed since the sign-off run it reads.
 
-=========  ===================  ==================================================================
-level      sign-off run         note
-=========  ===================  ==================================================================
-pdec_core  ``pdec_core.final``  whole run; its DEF and netlist are still the flow's
-pdec       ``pdec.full``        whole run; the flow's synthesized top has changed since
-=========  ===================  ==================================================================
+=========  ====================  =================================================================
+level      sign-off run          note
+=========  ====================  =================================================================
+pdec_core  ``pdec_core`` (33)    whole run, SIGNOFF PASS; found in the sign-off's default folder
+pdec       ``pdec.full5`` (34)   whole run, SIGNOFF PASS
+=========  ====================  =================================================================
+
+The run picker first looked only at folders named ``LEVEL.*`` and so fell back to the flow's files for the
+partition, whose whole run now sits in the default folder ``pdec_core``; it now takes that folder too.
 
 The Liberty is the kit's NLDM set of each corner for the threshold flavours that the netlists use (RVT,
 LVT and SLVT), with the single views of the four SRAM macros. The SDC is the top's, per mode, with its 5%
@@ -33,16 +36,32 @@ analysis is on-chip variation, and the SPEFs are read again after the SDC.
 Results
 -------
 
+The figures are those of runs 33 and 34 at commit ``41b2c42``. The sections after this table keep the
+path-by-path analysis of the first flat runs (on ``pdec_core.final`` and ``pdec.full``), whose layouts the
+flow has since replaced; their method still holds.
+
 ==========================  ========================================================  ================  ======
 check                       figure                                                    limit             result
 ==========================  ========================================================  ================  ======
-``flat-timing`` setup       func SS +42.1 ps, FF +309.5; shift SS +504.5, FF +712.0   0                 pass
-``flat-timing`` hold        func SS +20.5 ps, FF +0.8; shift SS +20.5, FF +0.8        0                 pass
-``flat-clock`` insertion    268.4 ps over 11,506 clk_dec registers                    350 ps            pass
-``flat-clock`` skew         22.7 ps over the same registers                           80 ps             pass
-``ir-sum``                  VDD 6.11%, VSS 3.36%; the top's analysis carries          shares, sum 2.4%  fail
-                            none of the partition's current
+``flat-timing`` setup       func SS +42.1 ps, FF +296.7; shift SS +598.1, FF +742.8   0                 pass
+``flat-timing`` hold        func SS +22.0 ps, FF +5.8; shift SS +22.0, FF +5.8        0                 pass
+``flat-clock`` insertion    265.7 ps over 11,506 clk_dec registers                    350 ps            pass
+``flat-clock`` skew         16.7 ps over the same registers                           80 ps             pass
+``ir-sum`` VDD              1.50% at the top alone                                    1.8%, sum 2.4%    pass
+``ir-sum`` VDD_DEC          0.51% + 1.42% = 1.92%                                     0.6%, 1.8%, 2.4%  pass
+``ir-sum`` VSS              0.35% + 1.70% = 2.06%                                     0.6%, 1.8%, 2.4%  pass
 ==========================  ========================================================  ================  ======
+
+The worst setup path at SS is the partition's own (+42.1 ps, ``u_node_unit.group_min[8][2]`` to
+``u_spc.weakest[2]``). The worst hold path at FF lies in the top, ``llr_data[37]`` to
+``u_loader.entry_data[293]``, at +5.8 ps, 6.5 ps below the top's own run (+12.3 ps): as described below,
+the flat run counts port budgets from the mean clock arrival over both levels. Paths into the partition
+keep +9.8 ps of hold at FF (``scan_in[1]``) and paths out of it +31.9 ps. Flat hold inside the partition
+was never worse than the partition's own run on 19,306 common endpoints.
+
+The clock reaches the partition's first buffer 94.0 ps after the port; its registers arrive from 249.0 to
+255.3 ps and the top's from 250.2 to 265.7 ps. With the 13 SRAM clock pins the latest arrival is 276.6 ps
+and the spread 27.7 ps.
 
 Flat timing
 ~~~~~~~~~~~
@@ -119,16 +138,14 @@ current, or at the top less than the partition's own power must pass, cannot be 
 =======  ===============  ===============  =======  ===================================================
 rail     pdec_core        pdec             sum      note
 =======  ===============  ===============  =======  ===================================================
-VDD      none             6.11%, 19.3 mW   6.11%    at ``clkbuf_leaf_31_clk_dec``, over 1.8%
-VDD_DEC  0.507%, 41.7 mW  0.00%, 0 mW      0.51%    top carries none of the partition's 41.7 mW
-VSS      0.354%, 41.7 mW  3.01%, 19.3 mW   3.36%    top carries 19.3 of the 61.0 mW that return
+VDD      none             1.50%, 19.2 mW   1.50%    at the schedule macro in the north-west
+VDD_DEC  0.507%, 41.7 mW  1.42%, 41.7 mW   1.92%    top at ``u_core`` (131.16, 79.54)
+VSS      0.354%, 41.7 mW  1.70%, 60.9 mW   2.06%    top at ``u_core`` (131.16, 79.54)
 =======  ===============  ===============  =======  ===================================================
 
-The partition's own drops are within its 0.6% share. At the top, ``power/instances.tsv`` gives ``u_core``
-0 W, and its ``levels`` check reports that no run of the partition has judged the partition's GDS (the flow
-wrote a new GDS of the partition after ``pdec_core.final`` had read it). The top's analysis therefore puts no
-current through VDD_DEC and only the top's own through VSS. Even without the partition, the top's VDD drop
-of 6.11% is three times its share.
+The top now counts the partition with its own run's 41.7 mW. An earlier run of the new layout (run 32)
+still read 0% on VDD_DEC, since its ``levels`` check found no run of the partition on the partition's GDS,
+which the flow had written anew; ``ir-sum`` reads only whole runs whose power counts the partition.
 
 Seen to fail
 ------------
@@ -164,11 +181,9 @@ Method notes
 Open points
 -----------
 
-- The top's sign-off must count the partition's power before ``ir-sum`` can judge VDD_DEC and VSS: a run
-  of the partition on the current GDS, or ``macro_mw`` for ``pdec_core`` in the top's power settings.
-- The top's VDD drop (6.11%) and VSS drop (3.01%) exceed the top's 1.8% share on their own.
-- Hold at FF is +0.8 ps flat on ``llr_data[25]``, 8.6 ps below what the top's own run reports. The top's
+- Hold at FF is +5.8 ps flat on ``llr_data[37]``, 6.5 ps below what the top's own run reports. The top's
   flow and sign-off count port budgets from the top's registers alone, so neither sees this loss.
-- The clock reaches the partition's first buffer at 91.4 ps against the 50 ps of the specification's split.
+- The clock reaches the partition's first buffer at 94.0 ps against the 50 ps of the specification's split.
   The total is within 350 ps, so the split, not the limit, is missed.
+- VSS keeps the least IR margin: 1.70% at the top against 1.8%, and 2.06% summed against 2.4%.
 - The SRAM views are typical only, so figures that rest on their arcs are estimates.

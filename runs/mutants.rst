@@ -48,6 +48,21 @@ ports:
   when a decode starts, which cannot happen while both buffer halves are
   queued.
 
+Draw of the whole runs at RTL freeze
+------------------------------------
+
+The top's whole run 34 (the same RTL, a new layout) drew a different set: 28 of 30 caught and 18 of 20
+in the control draw (one proved equivalent). Its survivors are the PCR margin bit, the sequencer's length
+load condition and the output buffer's frame-length select above, and one new one:
+
+- ``pdec_loader``, bit 2 of ``load_log2n - 3`` stuck at 1 in the last-beat count. It changes the count
+  only for N = 64 (7 beats become 127; for N = 2,048 the shift runs out of the 9-bit width and gives the
+  same 255). The codeword still ends on ``llr_last``, but the loader would then flag a stream error on
+  the last beat. Since the mutant survives, no run both streams a 64-bit codeword and checks for that
+  error; this is a miss of the bench, and no test has been added for it yet.
+
+The partition's run 33 drew the same 28 of 30 and 17 of 20 as before.
+
 Open
 ----
 

@@ -281,20 +281,106 @@ a mesh that gives each net one 1.6 um strap on M8 and on M9 every 12.5 um. Widen
 trial analysis of the same database, those straps gave 2.10% on VDD_DEC and 1.87% on VSS, so width
 alone does not close it. Both misses stand in ``signoff/pending``.
 
+Third pass at the top: grid over the partition, kept clamps, routed repair
+--------------------------------------------------------------------------
+
+Grid over the partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mesh gave each of VDD_DEC and VSS one 1.6 um strap on M8 and on M9 every 12.5 um over the
+partition. M8 may be no wider than 2 um, so more straps were the way: each net now has a second strap a
+quarter pitch after its first, on both layers (VDD_DEC, VDD_DEC, VSS, VSS every 3.125 um), with the first
+of each pair on the die's track, where the ground joins need it. ``pdngen`` dropped a second
+``add_pdn_stripe`` on the same layer of a grid without a message; one stripe command with each net named
+twice draws them. The bumps stay where they were and feed each strap of their net under the pad's centre
+line: three for a VDD_DEC pad, two for a VSS pad over the partition where both straps reach its centre.
+
+A trial analysis of the routed top of run 29 with only its special nets replaced by the new grid
+(``--only power,ir``, the partition counted with its run's 41.71 mW) gave:
+
+=========  ======================  ======================
+Rail       run 29                  new grid
+=========  ======================  ======================
+VDD        1.50% (10.5 mV)         1.50% (10.5 mV)
+VDD_DEC    2.91% (20.4 mV)         1.42% (9.91 mV)
+VSS        2.73% (19.1 mV)         1.70% (11.9 mV)
+=========  ======================  ======================
+
+Both supply misses left ``signoff/pending``. VSS keeps the least margin (0.1 point): it returns the
+partition's current and the top's, and its pads over the partition feed two straps where VDD_DEC's feed
+three.
+
+Isolation clamps
+~~~~~~~~~~~~~~~~
+
+The layout tool reads the UPF, which OpenROAD does not, and lists the supply crossings. Judged against
+the routed netlist (``make check-isolation``, "Project checks"), 54 of the 171 clamps were gone: timing
+repair in placement had merged them into the logic behind them. The floorplan now sets the clamps and the
+partition's output nets dont_touch. Keeping the core clock gate as well made the tree builder treat it
+as a sink, which moved the partition's clock pin from 99 to 268 ps and broke hold at the partition's scan
+inputs by up to 46 ps, so the gate is left free. ``buffer_ports`` then skipped the eight scan outputs,
+which their clamps drive, and the sign-off run of that layout (run 32) failed ``electrical`` on them;
+detailed placement now buffers them after the clamp itself.
+
+Routed repair
+~~~~~~~~~~~~~
+
+The layout with the port buffers lost 24 ps of hold from repair to extraction on ``scan_in[10]`` into
+its first flop (+16.0 ps after repair, -1.2 at global route, -7.6 extracted). The top's detailed-route
+stage now repairs again on its extracted routes at both corners with 10 ps of hold margin, and reroutes
+what it changes on M2 to M7 (``repair_routed_timing``). It kept one round of four (3 hold buffers) and
+undid three that cost 85 to 92 ps of setup on the raw reset's path into the partition.
+
+=========================  ================================
+Stage                      ``pdec``
+=========================  ================================
+placed, ideal clock, SS    +46.5 / 0 / +35.7 ps
+tree, SS                   -75.5 / -75.5 / +12.6 ps
+repair, SS and FF          +31.0 / 0 / +16.0 ps
+global route, SS and FF    +29.1 / 0 / -1.2 ps
+extracted, SS and FF       +33.1 / 0 / +10.8 ps
+overflow                   0 (1 edge into the reserve)
+router violations          0
+area with macros           30,390 um2 with the partition
+=========================  ================================
+
+The tree put the top's clk_dec registers at 285.1 to 299.7 ps and its SRAMs up to 315.4 ps; the
+partition's clock pin sees the clock at 101.2 ps.
+
+Whole runs of both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 32, on the layout with the clamps kept, failed ``electrical`` on the eight scan outputs and
+``levels``: the flow had written the partition's GDS anew (the same DEF and views, a new file), so no run
+of the partition had judged it, and the top's power and drop left the partition out. The partition's run
+33 on that GDS passed every check again, as run 30 had, with the same figures. The top's run 34 on the
+current layout passed every check (``runs/excerpts/signoff_pdec.full5.txt``):
+
+=========  ======================  ======================================================
+item       run 34                  note
+=========  ======================  ======================================================
+setup      +46.9 ps (SS)           ``u_gather.distance_3[306]`` to ``u_gather.field_4[20]``
+hold       +12.3 ps (FF)           ``llr_data[37]`` to ``u_loader.entry_data[293]``
+VDD        1.50% (10.5 mV)         at the schedule macro
+VDD_DEC    1.42% (9.91 mV)         at ``u_core``, the partition's 41.7 mW counted
+VSS        1.70% (11.9 mV)         at ``u_core``
+DRC        0 judged markers        87 of the die's 432 windows, drawn by the sign-off
+=========  ======================  ======================================================
+
+Both levels therefore give SIGNOFF PASS on whole runs of the same commit's layouts.
+
 Open points
 -----------
 
-- The clock reaches the partition's pin 98.6 ps after the port, against the 50 ps that the clock plan
-  gives that stretch: the root buffer at the port and a buffer after the core clock gate take about
-  60 ps of it. The latest arrival, 303 ps, is within 350 ps, but the split differs from the plan.
+- The clock reaches the partition's pin 101 ps after the port (94 ps flat at its first buffer), against
+  the 50 ps that the clock plan gives that stretch: the root buffer at the port and a buffer after the
+  core clock gate take about 60 ps of it. The latest arrival is within 350 ps, but the split differs
+  from the plan.
 - The top's flow does not hold its side of the boundary budgets; a budget that the top's repair can see
   would stop the drift.
-- Flat timing across the two levels stands in "Flat timing, clock insertion and IR drop across both
-  levels"; the figures above add the partition's view to the top's tree.
-- The top's static drop with the partition's power: VDD_DEC 2.91% and VSS 2.73%, against 1.8%. The
-  grid over the partition needs more straps or more vias to the partition's M7 pins, judged with the
-  same bumps.
-- The top's hold margin is thin: +3.9 ps at FF on ``scan_in[0]``, which passes straight into the
-  partition's chain.
+- Hold at FF is the thinnest margin: +12.3 ps in the top's run and +5.8 ps flat.
+- VSS keeps 0.1 point of IR margin at the top (1.70% against 1.8%).
+- The DRC deck runs on a sample of windows at each level (87 of 432 at the top, 51 of 255 at the
+  partition); other draws (``--seed``) have not been run.
 - The raw decoder reset asserts the partition's reset without a synchroniser; no least pulse width
   for ``rst_dec_n`` is specified.

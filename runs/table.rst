@@ -47,6 +47,15 @@ Run   Level       Stage reached                        WNS (ps)   TNS (ps)   Hol
 28    pdec_core   sign-off, whole: pass                +42.1      0          +13.3      0         0      14,199 (61%)        route.rst
 29    pdec        sign-off, whole: IR drop of          +90.1      0          +3.9       0         0      30,404 (77%)        route.rst
                   VDD_DEC and VSS fails
+30    pdec_core   sign-off, whole, rebuilt from a      +42.1      0          +13.3      0         0      14,199 (61%)        route.rst
+                  clean build: pass
+31    pdec        final, GDS: two straps a net over    +78.9      0          +9.0       0         0      30,361 (77%)        route.rst
+                  the partition; IR trial on run 29
+32    pdec        sign-off, whole, clamps kept:        +59.6      0          +11.8      0         0      30,388 (77%)        route.rst
+                  port buffers and levels fail
+33    pdec_core   sign-off, whole: pass                +42.1      0          +13.3      0         0      14,199 (61%)        route.rst
+34    pdec        sign-off, whole: pass; scan-out      +46.9      0          +12.3      0         0      30,390 (77%)        route.rst
+                  buffers, routed repair
 ====  ==========  ===================================  =========  =========  =========  ========  =====  ==================  =================
 
 Runs 2 to 4 placed earlier versions of the node unit; runs 5 to 8 the RTL as integrated for these
@@ -59,6 +68,10 @@ changed, and the last placements before the routed runs 16 and 18 gave +46.3 ps 
 into the quarter kept for detailed routing. Run 16's tree put the partition's registers and SRAMs at 186
 to 217 ps (30.7 ps of skew), and run 18's the top's clk_dec registers and SRAMs at 293 to 328 ps.
 
-Runs 19, 25, 26, 28 and 29 give sign-off's own worst setup and hold over its modes and corners.
+Runs 19, 25, 26, 28 to 30 and 32 to 34 give sign-off's own worst setup and hold over its modes and corners.
+Run 30 judged the partition's layout as a clean build gives it (the same DEF as run 28); runs 32 and 33
+were needed again because the flow had written the partition's GDS anew, with the same content. Run 31's
+sign-off run was stopped once the power-intent check had found the lost clamps; its figures are the
+flow's.
 Runs 20 to 22 were judged by sign-off runs of the changed checks (``--only``); runs 23 and 24 are the
 databases that the scripts now build.

@@ -11,43 +11,44 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 
 ![placed top level](doc/img/pdec_placed.png)
 
-The block is **not signed off**. Both levels are routed to GDS. The partition `pdec_core` gives
-SIGNOFF PASS on its whole sign-off run. The top's whole run passes every check but static IR drop on
-VDD_DEC and VSS, which stands in `signoff/pending`.
+Both levels are routed to GDS and signed off: the partition `pdec_core` and the top `pdec` each give
+**SIGNOFF PASS** on a whole sign-off run of the layouts of commit `41b2c42` (runs 33 and 34 in
+`runs/table.rst`; `runs/excerpts/signoff_pdec_core.txt` and `signoff_pdec.full5.txt`). The RTL is frozen
+at commit `fa941be` (`runs/freeze.rst`).
 
 ## Targets and results
 
-Figures from the whole sign-off runs of commit `e4df084` (both recorded in `runs/signoff.csv`), the
-flat checks of commit `f38a4fc` (run on the routed databases before the last top rebuild) and the
-bench of that commit. Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 10% on the
-typical-only SRAM views, so every figure that involves an SRAM is an estimate.
+Figures from those two runs (recorded in `runs/signoff.csv`), the flat checks and the project's own checks
+on the same layouts. Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 10% on the typical-only
+SRAM views, so every figure that involves an SRAM, power and IR drop among them, is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Decode of a rate-1/2 N = 2,048 frame | at most 850 cycles | 762 cycles (cycle model 761) | bench `+test=workload` |
-| clk_dec 983.04 MHz, setup | met at SS | partition +42.1 ps, top +90.1 ps, flat +42.1 ps | sign-off `slack`, `make flat-timing` |
-| Hold | met at SS and FF | partition +13.3 ps, top +3.9 ps, flat +0.8 ps (FF) | sign-off `slack`, `make flat-timing` |
-| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 268.4 ps / 22.7 ps over 11,506 registers | `make flat-clock` |
-| Utilization, outline | 52%, 1.4:1 | 52.0% flat on a 235.6 x 168.2 um core | `scripts/check_floorplan.py` |
+| clk_dec 983.04 MHz, setup | met at SS | partition +42.1 ps, top +46.9 ps, flat +42.1 ps | sign-off `slack`, `make flat-timing` |
+| Hold | met at SS and FF | partition +13.3 ps, top +12.3 ps, flat +5.8 ps (FF) | sign-off `slack`, `make flat-timing` |
+| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 265.7 ps / 16.7 ps over 11,506 registers | `make flat-clock` |
+| Utilization, outline | 52%, 1.4:1 | 52.0% flat on a 235.6 x 168.2 um core, held by a sign-off goal | `scripts/check_floorplan.py`, sign-off `goals` |
 | SLVT share | at most 25% of cells | 6.8% partition, 5.5% over both levels | `make check-slvt` |
-| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD_DEC 0.51% + 2.91%, VSS 0.35% + 2.73%, VDD within the top's 1.8% | sign-off `ir`, `make ir-sum` |
-| DRC, LVS | clean | pass at both levels (the flow's deck; LVS traces metal to pins) | sign-off `drc`, `lvs` |
-| Cells | about 48,000 (estimate) | 46,126 partition + 13,026 top after synthesis | sign-off `size` |
+| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 1.50%; VDD_DEC 0.51% + 1.42% = 1.92%; VSS 0.35% + 1.70% = 2.06% | sign-off `ir`, `make ir-sum` |
+| DRC, LVS | clean | pass at both levels (the flow's deck on sampled windows; LVS traces metal to pins) | sign-off `drc`, `lvs` |
+| Cells | about 48,000 (estimate) | 46,126 partition + 13,026 top after synthesis; 51,575 + 16,785 placed | sign-off `size` |
 | Testbench | self-checking, 12 runs | 12 of 12 pass, in Verilator and in the four-state simulator | sign-off `bench`, `make bench-sim` |
-| Gate-level simulation | every run, 4 starts | pass at both levels | sign-off `gatesim` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 29/30 and 18/20 (top), 28/30 and 17/20 (partition) | sign-off `coverage`, `mutants` |
+| Gate-level simulation | every run, 4 starts | pass at both levels (20 and 24 runs) | sign-off `gatesim` |
+| Coverage | 90% of lines and branches | 98.95% / 98.60% partition, 98.88% / 98.78% top; in CI | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 28/30 and 17/20 (partition), 28/30 and 18/20 (top) | sign-off `mutants` |
+| Power intent | clamps on every core output | 171 of 171 clamps kept, enabled from the isolation register | `make check-isolation` |
 | Power-off run | outputs known, retransmission bit-exact | pass on RTL, synthesized and routed netlists | `make check-poweroff` |
 | Scan | every chain shifts | 8 core chains of 1,135-1,136, top 807-808 and 314 | `make check-scan` |
 
 ## What is open
 
-- Top IR drop with the partition's 41.7 mW counted: VDD_DEC 2.91% and VSS 2.73% against the top's
-  1.8% share, so the sums over both levels (3.42% and 3.08%) miss 2.4%. The grid over the partition
-  needs more M8/M9 straps or more vias to its M7 pins; wider straps alone were not enough.
-- Hold margins are thin at FF: +3.9 ps at the top (into the partition's `scan_in[0]`) and +0.8 ps in
-  the flat run, which neither level's own run sees.
-- The clock reaches the partition's first buffer 91 ps after the port, against the 50 ps of the
-  planned split; the total (268.4 ps) is within the limit.
+- Margins are thinnest on hold at FF (+12.3 ps at the top, +5.8 ps flat, where port budgets count from
+  the clock mean over both levels) and on VSS drop at the top (1.70% against 1.8%).
+- The DRC deck ran on the windows that the sign-off draws (87 of 432 at the top, 51 of 255 in the
+  partition); no other draw has been run.
+- The clock reaches the partition's first buffer 94 ps after the port, against the 50 ps of the
+  planned split; the total (265.7 ps) is within the limit.
 - The core's reset follows the `rst_dec_n` pin directly, so a low pulse must last at least two
   clk_dec cycles (interface notes, clocks and resets).
 - A `rst_dec_n` pulse in the middle of a wake lets `pwr_sleep_ack` fall before the core is awake;
@@ -56,17 +57,32 @@ typical-only SRAM views, so every figure that involves an SRAM is an estimate.
   HARQ reload of 512 words takes about 9 us.
 - A third load command written while two are queued has no queue entry; firmware keeps at most two
   outstanding.
-- The UPF has been read by no tool: OpenROAD's reader does not take its supply and power-state
-  commands.
-- RTL freeze is not declared, and coverage is not yet part of CI.
+- The layout tool reads the UPF, but not its power-state expressions, and knows no isolation cell in the
+  kit; the clamps are judged by the project's isolation check instead.
+- Surviving mutants, each with its reason, are listed in `runs/mutants.rst`. One, in the loader's
+  last-beat count for 64-bit codes, is a miss of the bench with no test yet. Ten branches stay uncovered
+  (`runs/freeze.rst`).
 
 ## Using it
 
 `make test` is the test command. It runs the model's self-checks, the unit benches of the special-node
-unit, the core and the top, the top-level bench in the four-state simulator, the sign-off bench at both
-levels with mutants at the top, and the partition's flow through placement with its equivalence proof,
-early sign-off and floorplan checks (about 13 minutes on a clean checkout). `.ci/run` installs what
-it needs and calls it. `make model` runs the protocol models (outside CI, about 3 minutes).
+unit, the core and the top, the top-level bench in the four-state simulator, the sign-off bench with line
+and branch coverage at both levels and mutants at the top, and the partition's flow through placement with
+its equivalence proof, early sign-off and floorplan checks (about CI_MINUTES minutes on a clean checkout).
+`.ci/run` installs what it needs and calls it. `make model` runs the protocol models (outside CI, about 3
+minutes).
+
+The layouts and sign-off, in order (each whole run takes 30 to 40 minutes):
+
+    make gds-core views-core equiv-core
+    signoff run signoff/pdec_core.toml --record
+    make gds-top
+    signoff run signoff/pdec.toml --record --out build/signoff/pdec.full5
+    make checks check-scan-case check-slvt-case check-fourstate-case check-poweroff-case check-isolation-case
+    make flat-timing flat-clock ir-sum excerpts pictures
+
+The top's `levels` check needs a whole run of the partition on the partition's current GDS, so any
+rebuild of the partition's GDS calls for the partition's run again before the top's.
 
 The project needs the machine's `signoff` command (the sign-off), the four team tools for synthesis,
 layout, simulation and equivalence (versions and the step each runs are in `tools/README.rst`),
