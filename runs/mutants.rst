@@ -58,8 +58,10 @@ load condition and the output buffer's frame-length select above, and one new on
 - ``pdec_loader``, bit 2 of ``load_log2n - 3`` stuck at 1 in the last-beat count. It changes the count
   only for N = 64 (7 beats become 127; for N = 2,048 the shift runs out of the 9-bit width and gives the
   same 255). The codeword still ends on ``llr_last``, but the loader would then flag a stream error on
-  the last beat. Since the mutant survives, no run both streams a 64-bit codeword and checks for that
-  error; this is a miss of the bench, and no test has been added for it yet.
+  the last beat. The lengths run streamed a 64-bit codeword but never read ``STREAM_ERR``. It now
+  expects the flag clear after its fifteen codewords of 64 to 2,048 bits. On a copy of the RTL with
+  this mutation written in by hand the run fails (``IRQ_STATUS`` 0x717, bit 8 set after the 64-bit
+  codeword), and on the RTL it passes.
 
 The partition's run 33 drew the same 28 of 30 and 17 of 20 as before.
 

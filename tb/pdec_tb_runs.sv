@@ -751,6 +751,8 @@
     bring_up(2, 80, 10);
     llr_send_minus_128 = 1'b1;
     run_steps(order, slots, 1'b1, 2);
+    // Every codeword of this run ends on its llr_last at its last beat, 64 to 2,048 bits.
+    expect_irq(IRQ_STREAM_ERR, 1'b0, "no STREAM_ERR for codewords of every length that end on llr_last");
     reg_write(REG_RELEASE, 32'h1);
     held_slot = -1;
     expect_status(32'h1 << ST_HELD, 32'h0, "RELEASE after the first transmission");

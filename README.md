@@ -59,9 +59,9 @@ SRAM views, so every figure that involves an SRAM, power and IR drop among them,
   outstanding.
 - The layout tool reads the UPF, but not its power-state expressions, and knows no isolation cell in the
   kit; the clamps are judged by the project's isolation check instead.
-- Surviving mutants, each with its reason, are listed in `runs/mutants.rst`. One, in the loader's
-  last-beat count for 64-bit codes, is a miss of the bench with no test yet. Ten branches stay uncovered
-  (`runs/freeze.rst`).
+- Surviving mutants, each with its reason, are listed in `runs/mutants.rst`; the one that the bench
+  could have caught (the loader's last-beat count for 64-bit codes) now has a check in the lengths run.
+  Ten branches stay uncovered, with no directed test yet (`runs/freeze.rst`).
 
 ## Using it
 
