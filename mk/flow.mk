@@ -142,7 +142,7 @@ $(EXCERPTS)/signoff_%.txt: $(SIGNOFF_BUILD)/%/report.json
 
 # The sign-off excerpts of the current runs; those of earlier runs stay in runs/excerpts as their records, and
 # their run folders are gone.
-SIGNOFF_RUNS ?= pdec_core pdec.full5
+SIGNOFF_RUNS ?= pdec_core pdec.full6
 .PHONY: excerpts
 excerpts: $(EXCERPTS)/pdec_core_placed.txt $(EXCERPTS)/pdec_placed.txt $(EXCERPTS)/pdec_budgets.txt \
   $(EXCERPTS)/pdec_core_cts.txt $(EXCERPTS)/pdec_core_route.txt $(EXCERPTS)/pdec_cts.txt $(EXCERPTS)/pdec_route.txt \

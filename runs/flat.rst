@@ -21,8 +21,8 @@ and notes a flow netlist or DEF that has changed since the sign-off run it reads
 =========  ====================  =================================================================
 level      sign-off run          note
 =========  ====================  =================================================================
-pdec_core  ``pdec_core`` (33)    whole run, SIGNOFF PASS; found in the sign-off's default folder
-pdec       ``pdec.full5`` (34)   whole run, SIGNOFF PASS
+pdec_core  ``pdec_core`` (36)    whole run, SIGNOFF PASS; found in the sign-off's default folder
+pdec       ``pdec.full6`` (35)   whole run, SIGNOFF PASS
 =========  ====================  =================================================================
 
 The run picker first looked only at folders named ``LEVEL.*`` and so fell back to the flow's files for the
@@ -36,7 +36,7 @@ analysis is on-chip variation, and the SPEFs are read again after the SDC.
 Results
 -------
 
-The figures are those of runs 33 and 34 at commit ``41b2c42``. The sections after this table keep the
+The figures are those of runs 36 and 35 at commit ``f501807`` (runs 33 and 34 gave the same). The sections after this table keep the
 path-by-path analysis of the first flat runs (on ``pdec_core.final`` and ``pdec.full``), whose layouts the
 flow has since replaced; their method still holds.
 

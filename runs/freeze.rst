@@ -14,14 +14,14 @@ Each figure below names the run that gave it.
 ================================  =====================================  ===================================
 Item                              Figure                                 Run
 ================================  =====================================  ===================================
-whole sign-off, partition         SIGNOFF PASS                           run 33, ``build/signoff/pdec_core``
-whole sign-off, top               SIGNOFF PASS                           run 34, ``build/signoff/pdec.full5``
-bench                             16 of 16 items, 762 cycles (850)       runs 33 and 34
-line coverage                     98.95% partition, 98.88% top (90%)     runs 33 and 34
-branch coverage                   98.60% partition, 98.78% top (90%)     runs 33 and 34
-mutants, all / control            28/30, 17/20 partition; 28/30, 18/20   runs 33 and 34
+whole sign-off, partition         SIGNOFF PASS                           run 36, ``build/signoff/pdec_core``
+whole sign-off, top               SIGNOFF PASS                           run 35, ``build/signoff/pdec.full6``
+bench                             16 of 16 items, 762 cycles (850)       runs 36 and 35
+line coverage                     98.95% partition, 98.88% top (90%)     runs 36 and 35
+branch coverage                   98.60% partition, 98.78% top (90%)     runs 36 and 35
+mutants, all / control            28/30, 17/20 partition; 29/30, 18/20   runs 36 and 35
                                   top (bars 85%, 70%)
-gate-level simulation             20 of 20 runs partition, 24 of 24 top  runs 33 and 34
+gate-level simulation             20 of 20 runs partition, 24 of 24 top  runs 36 and 35
 ================================  =====================================  ===================================
 
 Coverage is part of ``make test`` from this point: the sign-off's coverage check runs beside the bench at
@@ -53,6 +53,6 @@ core drawn, 235.6 x 168.2 um (1.4:1)     39,630.6
 =======================================  ==============
 
 The cell figures are the sign-off's ``cell_area_um2`` of runs 28 and 29, on which the outline was fixed;
-the flat utilization on them is 52.0%. Runs 33 and 34 give 7,436.1 and 2,301.6 um2 (``runs/signoff.csv``),
+the flat utilization on them is 52.0%. Runs 36 and 35 give 7,436.1 and 2,301.6 um2 (``runs/signoff.csv``),
 which with the macros is 20,605.9 um2, 52.0% of the core. Synthesis gives 46,126 cells in the
 partition and 13,026 at the top. The partition's outline is 165.0 x 140.4 um inside the top's bands.

@@ -63,7 +63,8 @@ load condition and the output buffer's frame-length select above, and one new on
   this mutation written in by hand the run fails (``IRQ_STATUS`` 0x717, bit 8 set after the 64-bit
   codeword), and on the RTL it passes.
 
-The partition's run 33 drew the same 28 of 30 and 17 of 20 as before.
+The top's whole run 35, with that check, drew the same mutants and caught 29 of 30 and 18 of 20. The
+partition's runs 33 and 36 drew the same 28 of 30 and 17 of 20 as before.
 
 Open
 ----

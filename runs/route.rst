@@ -367,7 +367,10 @@ VSS        1.70% (11.9 mV)         at ``u_core``
 DRC        0 judged markers        87 of the die's 432 windows, drawn by the sign-off
 =========  ======================  ======================================================
 
-Both levels therefore give SIGNOFF PASS on whole runs of the same commit's layouts.
+Both levels therefore give SIGNOFF PASS on whole runs of the same commit's layouts. After the lengths run
+of the bench gained its STREAM_ERR check (``runs/mutants.rst``), the top's run 35 and the partition's run
+36 judged the unchanged layouts again at commit ``f501807`` and passed with the same figures
+(``runs/excerpts/signoff_pdec.full6.txt``, ``signoff_pdec_core.txt``).
 
 Open points
 -----------

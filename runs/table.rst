@@ -56,6 +56,9 @@ Run   Level       Stage reached                        WNS (ps)   TNS (ps)   Hol
 33    pdec_core   sign-off, whole: pass                +42.1      0          +13.3      0         0      14,199 (61%)        route.rst
 34    pdec        sign-off, whole: pass; scan-out      +46.9      0          +12.3      0         0      30,390 (77%)        route.rst
                   buffers, routed repair
+35    pdec        sign-off, whole: pass, with the      +46.9      0          +12.3      0         0      30,390 (77%)        route.rst
+                  lengths run's STREAM_ERR check
+36    pdec_core   sign-off, whole: pass                +42.1      0          +13.3      0         0      14,199 (61%)        route.rst
 ====  ==========  ===================================  =========  =========  =========  ========  =====  ==================  =================
 
 Runs 2 to 4 placed earlier versions of the node unit; runs 5 to 8 the RTL as integrated for these
@@ -68,7 +71,7 @@ changed, and the last placements before the routed runs 16 and 18 gave +46.3 ps 
 into the quarter kept for detailed routing. Run 16's tree put the partition's registers and SRAMs at 186
 to 217 ps (30.7 ps of skew), and run 18's the top's clk_dec registers and SRAMs at 293 to 328 ps.
 
-Runs 19, 25, 26, 28 to 30 and 32 to 34 give sign-off's own worst setup and hold over its modes and corners.
+Runs 19, 25, 26, 28 to 30 and 32 to 36 give sign-off's own worst setup and hold over its modes and corners.
 Run 30 judged the partition's layout as a clean build gives it (the same DEF as run 28); runs 32 and 33
 were needed again because the flow had written the partition's GDS anew, with the same content. Run 31's
 sign-off run was stopped once the power-intent check had found the lost clamps; its figures are the

@@ -12,9 +12,9 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 ![placed top level](doc/img/pdec_placed.png)
 
 Both levels are routed to GDS and signed off: the partition `pdec_core` and the top `pdec` each give
-**SIGNOFF PASS** on a whole sign-off run of the layouts of commit `41b2c42` (runs 33 and 34 in
-`runs/table.rst`; `runs/excerpts/signoff_pdec_core.txt` and `signoff_pdec.full5.txt`). The RTL is frozen
-at commit `fa941be` (`runs/freeze.rst`).
+**SIGNOFF PASS** on a whole sign-off run at commit `f501807`, whose layouts are those of `41b2c42` (runs
+36 and 35 in `runs/table.rst`; `runs/excerpts/signoff_pdec_core.txt` and `signoff_pdec.full6.txt`). The
+RTL is frozen at commit `fa941be` (`runs/freeze.rst`).
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ SRAM views, so every figure that involves an SRAM, power and IR drop among them,
 | Testbench | self-checking, 12 runs | 12 of 12 pass, in Verilator and in the four-state simulator | sign-off `bench`, `make bench-sim` |
 | Gate-level simulation | every run, 4 starts | pass at both levels (20 and 24 runs) | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | 98.95% / 98.60% partition, 98.88% / 98.78% top; in CI | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28/30 and 17/20 (partition), 28/30 and 18/20 (top) | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | 28/30 and 17/20 (partition), 29/30 and 18/20 (top) | sign-off `mutants` |
 | Power intent | clamps on every core output | 171 of 171 clamps kept, enabled from the isolation register | `make check-isolation` |
 | Power-off run | outputs known, retransmission bit-exact | pass on RTL, synthesized and routed netlists | `make check-poweroff` |
 | Scan | every chain shifts | 8 core chains of 1,135-1,136, top 807-808 and 314 | `make check-scan` |
@@ -68,7 +68,7 @@ SRAM views, so every figure that involves an SRAM, power and IR drop among them,
 `make test` is the test command. It runs the model's self-checks, the unit benches of the special-node
 unit, the core and the top, the top-level bench in the four-state simulator, the sign-off bench with line
 and branch coverage at both levels and mutants at the top, and the partition's flow through placement with
-its equivalence proof, early sign-off and floorplan checks (about CI_MINUTES minutes on a clean checkout).
+its equivalence proof, early sign-off and floorplan checks (about 15 minutes on a clean checkout).
 `.ci/run` installs what it needs and calls it. `make model` runs the protocol models (outside CI, about 3
 minutes).
 
@@ -77,7 +77,7 @@ The layouts and sign-off, in order (each whole run takes 30 to 40 minutes):
     make gds-core views-core equiv-core
     signoff run signoff/pdec_core.toml --record
     make gds-top
-    signoff run signoff/pdec.toml --record --out build/signoff/pdec.full5
+    signoff run signoff/pdec.toml --record --out build/signoff/pdec.full6
     make checks check-scan-case check-slvt-case check-fourstate-case check-poweroff-case check-isolation-case
     make flat-timing flat-clock ir-sum excerpts pictures
 
