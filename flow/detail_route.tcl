@@ -12,14 +12,13 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $out/9_route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # ROUTED REPAIR
-# A level that sets routed_hold_margin has its remaining misses mended on the extracted routes, at both corners:
-# cells are sized or added where the routes show a miss, their nets routed again within the signal layers, and
-# a round that makes things worse is undone.
+# A level that sets routed_hold_margin has its remaining misses mended on the extracted routes, at both corners,
+# by the script that the make include names in FLOW_ROUTED_REPAIR.
 if {[info exists routed_hold_margin]} {
-  define_process_corner -ext_model_index 0 X
-  repair_routed_timing -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+  if {![info exists ::env(FLOW_ROUTED_REPAIR)]} {
+    error "routed_hold_margin is set, but FLOW_ROUTED_REPAIR names no routed repair script"
+  }
+  source $::env(FLOW_ROUTED_REPAIR)
 }
 
 # ANTENNAS

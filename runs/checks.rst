@@ -167,7 +167,7 @@ Power intent on the routed top
 ------------------------------
 
 ``make check-isolation`` reads the routed top (``10_final``) in the layout tool with ``upf/pdec.upf`` and
-takes the list of nets that pass from one supply to another (``flow/isolation.tcl``), then judges that list
+takes the list of nets that pass from one supply to another (``tools/isolation.tcl``), then judges that list
 against the routed netlist and the cells' abstracts (``scripts/power/check_isolation.py``):
 
 - the nets from VDD_DEC to the top are exactly the partition's outputs (171), and each has one load, the

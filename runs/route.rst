@@ -328,7 +328,7 @@ Routed repair
 The layout with the port buffers lost 24 ps of hold from repair to extraction on ``scan_in[10]`` into
 its first flop (+16.0 ps after repair, -1.2 at global route, -7.6 extracted). The top's detailed-route
 stage now repairs again on its extracted routes at both corners with 10 ps of hold margin, and reroutes
-what it changes on M2 to M7 (``repair_routed_timing``). It kept one round of four (3 hold buffers) and
+what it changes on M2 to M7 (the layout tool's routed repair). It kept one round of four (3 hold buffers) and
 undid three that cost 85 to 92 ps of setup on the raw reset's path into the partition.
 
 =========================  ================================
