@@ -86,8 +86,8 @@ $(FLOW_BUILD)/$(1)/layout/7_repair.odb: $(FLOW_BUILD)/$(1)/layout/6_cts.odb flow
 $(FLOW_BUILD)/$(1)/layout/8_groute.odb: $(FLOW_BUILD)/$(1)/layout/7_repair.odb flow/global_route.tcl
 	$$(call flow_stage,$(1),global_route,,$(BOTH_CORNERS))
 
-$(FLOW_BUILD)/$(1)/layout/9_route.odb: $(FLOW_BUILD)/$(1)/layout/8_groute.odb flow/detail_route.tcl
-	$$(call flow_stage,$(1),detail_route,,$(BOTH_CORNERS))
+$(FLOW_BUILD)/$(1)/layout/9_route.odb: $(FLOW_BUILD)/$(1)/layout/8_groute.odb flow/detail_route.tcl tools/routed_repair.tcl
+	$$(call flow_stage,$(1),detail_route,,$(BOTH_CORNERS) FLOW_ROUTED_REPAIR=tools/routed_repair.tcl)
 
 $(FLOW_BUILD)/$(1)/layout/10_final.odb: $(FLOW_BUILD)/$(1)/layout/9_route.odb flow/final.tcl
 	$$(call flow_stage,$(1),final,,$(BOTH_CORNERS))
@@ -129,8 +129,8 @@ final-top: $(FLOW_BUILD)/pdec/layout/10_final.odb
 
 # POWER INTENT ON THE LAYOUT
 # The routed top read with the design's UPF; the supply crossings that it lists feed make check-isolation.
-$(FLOW_BUILD)/pdec/layout/10_final.crossings.txt: $(FLOW_BUILD)/pdec/layout/10_final.odb flow/isolation.tcl upf/pdec.upf
-	$(call flow_env,pdec) FLOW_STAGE=10_final FLOW_UPF=upf/pdec.upf $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/isolation.tcl \
+$(FLOW_BUILD)/pdec/layout/10_final.crossings.txt: $(FLOW_BUILD)/pdec/layout/10_final.odb tools/isolation.tcl upf/pdec.upf
+	$(call flow_env,pdec) FLOW_STAGE=10_final FLOW_UPF=upf/pdec.upf $(LAYPNR) -threads $(FLOW_THREADS) -exit tools/isolation.tcl \
 	  > $(FLOW_BUILD)/pdec/layout/isolation.log 2>&1 || { tail -20 $(FLOW_BUILD)/pdec/layout/isolation.log; exit 1; }
 	tools/check_log.sh $(FLOW_BUILD)/pdec/layout/isolation.log
 

@@ -3,7 +3,7 @@
 # another, with the cells that the UPF's strategies would take as isolation. scripts/power/check_isolation.py
 # then judges the clamps, the isolation control and the core clock gate on that list and the routed netlist.
 source $::env(FLOW_SETTINGS)
-source [file dirname [info script]]/read_views.tcl
+source flow/read_views.tcl
 set out $::env(FLOW_OUT)
 set stage $::env(FLOW_STAGE)
 
