@@ -14,7 +14,9 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 Both levels are routed to GDS and signed off: the partition `pdec_core` and the top `pdec` each give
 **SIGNOFF PASS** on a whole sign-off run at commit `f501807`, whose layouts are those of `41b2c42` (runs
 36 and 35 in `runs/table.rst`; `runs/excerpts/signoff_pdec_core.txt` and `signoff_pdec.full6.txt`). The
-RTL is frozen at commit `fa941be` (`runs/freeze.rst`).
+RTL is frozen at commit `fa941be` (`runs/freeze.rst`). The commits after those runs only moved the
+routed repair and the UPF crossing list into `tools/`; a rebuild with them gives both levels' final DEFs
+and the partition's abstract byte for byte as before.
 
 ## Targets and results
 
