@@ -70,7 +70,7 @@ SRAM views, so every figure that involves an SRAM, power and IR drop among them,
 `make test` is the test command. It runs the model's self-checks, the unit benches of the special-node
 unit, the core and the top, the top-level bench in the four-state simulator, the sign-off bench with line
 and branch coverage at both levels and mutants at the top, and the partition's flow through placement with
-its equivalence proof, early sign-off and floorplan checks (about 15 minutes on a clean checkout).
+its equivalence proof, early sign-off and floorplan checks (about 22 minutes on a clean checkout).
 `.ci/run` installs what it needs and calls it. `make model` runs the protocol models (outside CI, about 3
 minutes).
 
