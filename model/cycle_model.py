@@ -58,6 +58,13 @@ def op_rows(stage):
     return max(1, 1 << max(0, stage - 6))
 
 
+def row_tokens(kind, stage, lanes):
+    """Array cycles a row operation takes: a row of 64 LLRs is two cycles at 32 lanes."""
+    if lanes == 32 and kind in ("F", "G", "LOAD") and stage >= 6:
+        return 2
+    return 1
+
+
 def type_words(size_log2):
     return 1 if size_log2 <= 4 else 1 << (size_log2 - 4)
 
@@ -83,7 +90,7 @@ def visits(nodes, log2n):
         yield node, steps
 
 
-def count(nodes, log2n, node_latency):
+def count(nodes, log2n, node_latency, lanes=32):
     wide = 0
     narrow = 0
     node_starts = 0
@@ -97,6 +104,8 @@ def count(nodes, log2n, node_latency):
         last = size_log2 + 1 if code == 0 else size_log2
         for kind, stage in steps:
             rows = 1 if kind == "COMBINE" else op_rows(stage)
+            tokens = rows * row_tokens(kind, stage, lanes)
+            per_row = tokens // rows
             issue = max(issue, gate)
             gate = 0
 
@@ -110,13 +119,13 @@ def count(nodes, log2n, node_latency):
             if kind in ("F", "G") and child >= 7:
                 held = 2 if child > last else 0
                 if rows > held:
-                    last_write[child & 1] = issue + rows - 1 - held
+                    last_write[child & 1] = issue + tokens - 1 - held * per_row
             if kind in ("F", "G", "LOAD"):
                 if stage >= 7:
-                    wide += rows
+                    wide += tokens
                 else:
-                    narrow += rows
-            issue += rows
+                    narrow += tokens
+            issue += tokens
             last_token = issue - 1
         if code == 0 and size_log2 > 6:
             gate = last_token + DRAIN
@@ -143,13 +152,14 @@ def main():
     parser.add_argument("--log2n", type=int, default=11)
     parser.add_argument("--image", type=int, help="schedule image to take from a hex file")
     parser.add_argument("--node-latency", type=int, help="node unit latency (default: the core package's)")
+    parser.add_argument("--lanes", type=int, choices=(32, 64), default=32, help="f/g lanes (LLRs in a cycle)")
     args = parser.parse_args()
     if args.image is None:
         nodes = read_nodes(args.nodes)
     else:
         nodes = read_image(args.nodes, args.image)
     latency = args.node_latency if args.node_latency is not None else package_node_latency()
-    figures = count(nodes, args.log2n, latency)
+    figures = count(nodes, args.log2n, latency, args.lanes)
     node_cycles = figures["total"] - figures["wide"] - figures["narrow"]
     print(f"wide steps      {figures['wide']:5d} cycles")
     print(f"narrow steps    {figures['narrow']:5d} cycles")

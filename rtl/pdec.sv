@@ -2,7 +2,7 @@
 module pdec
   import pdec_pkg::*;
 #(
-  parameter int LANES = 64
+  parameter int LANES = 32
 ) (
   input  logic         clk_dec,
   input  logic         rst_dec_n,
@@ -118,6 +118,7 @@ module pdec
   logic                 chan_rd_raw;
   logic [5:0]           chan_addr_a_raw;
   logic [5:0]           chan_addr_b_raw;
+  logic                 chan_half_raw;
   logic                 sched_rd_raw;
   logic [7:0]           sched_addr_raw;
   logic                 btype_rd_raw;
@@ -133,6 +134,7 @@ module pdec
   logic                 chan_rd;
   logic [5:0]           chan_addr_a;
   logic [5:0]           chan_addr_b;
+  logic                 chan_half;
   logic                 sched_rd;
   logic [7:0]           sched_addr;
   logic                 btype_rd;
@@ -142,7 +144,7 @@ module pdec
   logic [63:0]          node_mask;
   logic [7:0]           core_scan_out;
 
-  localparam int CLAMPED = 171;
+  localparam int CLAMPED = 172;
 
   logic core_isolate;
 
@@ -150,11 +152,11 @@ module pdec
     .WIDTH (CLAMPED)
   ) u_clamps (
     .data_in  ({core_busy_raw, core_done_raw, core_sched_error_raw, chan_rd_raw, chan_addr_a_raw,
-                chan_addr_b_raw, sched_rd_raw, sched_addr_raw, btype_rd_raw, btype_addr_raw,
+                chan_addr_b_raw, chan_half_raw, sched_rd_raw, sched_addr_raw, btype_rd_raw, btype_addr_raw,
                 node_valid_raw, node_bits_raw, node_mask_raw, core_scan_out_raw}),
     .enable   (!core_isolate),
     .data_out ({core_busy, core_done, core_sched_error, chan_rd, chan_addr_a,
-                chan_addr_b, sched_rd, sched_addr, btype_rd, btype_addr,
+                chan_addr_b, chan_half, sched_rd, sched_addr, btype_rd, btype_addr,
                 node_valid, node_bits, node_mask, core_scan_out})
   );
 
@@ -286,6 +288,7 @@ module pdec
     .chan_rd     (chan_rd),
     .chan_addr_a (chan_addr_a),
     .chan_addr_b (chan_addr_b),
+    .chan_half   (chan_half),
     .chan_data   (chan_data),
     .row_valid   (row_valid),
     .row_macro   (row_macro),
@@ -368,6 +371,7 @@ module pdec
     .chan_rd     (chan_rd_raw),
     .chan_addr_a (chan_addr_a_raw),
     .chan_addr_b (chan_addr_b_raw),
+    .chan_half   (chan_half_raw),
     .chan_data   (chan_data),
     .sched_rd    (sched_rd_raw),
     .sched_addr  (sched_addr_raw),

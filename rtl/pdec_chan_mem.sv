@@ -6,7 +6,8 @@ module pdec_chan_mem (
   input  logic         chan_rd,
   input  logic [5:0]   chan_addr_a,
   input  logic [5:0]   chan_addr_b,
-  output logic [511:0] chan_data,
+  input  logic         chan_half,
+  output logic [255:0] chan_data,
 
   // LOADER WRITES
   input  logic         row_valid,
@@ -16,8 +17,11 @@ module pdec_chan_mem (
   output logic         row_accept
 );
 
-  logic write_a;
-  logic write_b;
+  logic         write_a;
+  logic         write_b;
+  logic         half_q;
+  logic [255:0] rdata_a;
+  logic [255:0] rdata_b;
 
   // A loader row is written only in a cycle without a core read, so the core never waits.
   assign row_accept = row_valid && !chan_rd;
@@ -31,7 +35,7 @@ module pdec_chan_mem (
     .we    (write_a),
     .addr  (chan_rd ? chan_addr_a : row_addr),
     .wdata (row_data),
-    .rdata (chan_data[255:0])
+    .rdata (rdata_a)
   );
 
   // MACRO B
@@ -41,7 +45,17 @@ module pdec_chan_mem (
     .we    (write_b),
     .addr  (chan_rd ? chan_addr_b : row_addr),
     .wdata (row_data),
-    .rdata (chan_data[511:256])
+    .rdata (rdata_b)
   );
+
+  // HALF-ROW SELECT
+  // The core takes 16 LLRs of each macro a cycle; the half is chosen with the read.
+  always_ff @(posedge clk) begin
+    if (chan_rd) begin
+      half_q <= chan_half;
+    end
+  end
+
+  assign chan_data = half_q ? {rdata_b[255:128], rdata_a[255:128]} : {rdata_b[127:0], rdata_a[127:0]};
 
 endmodule

@@ -112,7 +112,8 @@
 
     // sleep, and refuse a START while asleep
     sleep_request();
-    expect_status(ST_POWER_MASK, POWER_ASLEEP << 4, "asleep after the handshake");
+    // STATUS comes from a status copy, which may lag the acknowledge by one refresh.
+    wait_status(ST_POWER_MASK, POWER_ASLEEP << 4, 100.0, "asleep after the handshake");
     refused_start(harq + 1, 0, "START while asleep");
 
     // extended maps and the retransmission while VDD_DEC is off

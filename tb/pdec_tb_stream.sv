@@ -138,12 +138,12 @@
   endtask
 
   // STREAM PROTOCOL CHECKS
-  logic [2:0]  dec_reset_history = '1;
+  logic [3:0]  dec_reset_history = '1;
   logic        dec_stalled = 1'b0;
   logic [65:0] dec_held = '0;
 
   always @(posedge clk_dec) begin
-    dec_reset_history <= {dec_reset_history[1:0], rst_dec_n};
+    dec_reset_history <= {dec_reset_history[2:0], rst_dec_n};
     dec_stalled <= (dec_valid === 1'b1 && dec_ready !== 1'b1);
     dec_held <= {dec_last, dec_crc_ok, dec_data};
   end
@@ -158,9 +158,9 @@
     end
   end
 
-  // No transfer while the clk_dec logic is held in reset
+  // No transfer while the clk_dec logic is held in reset: low from edge 4 after the pin falls
   always @(posedge clk_dec) begin
-    if (judge_outputs && dec_reset_history[1:0] == 2'b00 && rst_dec_n === 1'b0) begin
+    if (judge_outputs && dec_reset_history == 4'b0000 && rst_dec_n === 1'b0) begin
       if (llr_ready !== 1'b0)
         fail("llr_ready high while rst_dec_n holds the block in reset");
       if (dec_valid !== 1'b0)

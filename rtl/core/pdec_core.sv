@@ -2,7 +2,7 @@
 module pdec_core
   import pdec_core_pkg::*;
 #(
-  parameter int LANES = 64
+  parameter int LANES = 32
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -21,6 +21,7 @@ module pdec_core
   output logic               chan_rd,
   output logic [5:0]         chan_addr_a,
   output logic [5:0]         chan_addr_b,
+  output logic               chan_half,
   input  logic [8*LANES-1:0] chan_data,
 
   // schedule and bit-type macros in the top
@@ -87,10 +88,10 @@ module pdec_core
   logic [5:0]   flush_addr;
   logic [255:0] flush_left;
   logic [255:0] flush_right;
-  logic [255:0] operand_a;
-  logic [255:0] operand_b;
-  logic [255:0] result;
-  logic [31:0]  beta;
+  logic [4*LANES-1:0] operand_a;
+  logic [4*LANES-1:0] operand_b;
+  logic [4*LANES-1:0] result;
+  logic [LANES/2-1:0] beta;
   logic         mode_g;
   logic         llr_read;
   logic [511:0] node_llr;
@@ -206,9 +207,11 @@ module pdec_core
                    && ((tk0.kind == KIND_F) || (tk0.kind == KIND_G) || (tk0.kind == KIND_LOAD));
   assign chan_addr_a = tk0.chan_addr_a;
   assign chan_addr_b = tk0.chan_addr_b;
+  assign chan_half = tk0.half;
 
   // INTERNAL LLRS
-  assign llr_read = tk0.valid && (tk0.src == SRC_MEM) && ((tk0.kind == KIND_F) || (tk0.kind == KIND_G));
+  // A row is read once, for its first half; the read register holds it for the second.
+  assign llr_read = tk0.valid && (tk0.src == SRC_MEM) && !tk0.half && ((tk0.kind == KIND_F) || (tk0.kind == KIND_G));
 
   pdec_llr_mem u_llr_mem (
     .clk           (clk),
@@ -235,6 +238,7 @@ module pdec_core
   pdec_llr_regs u_llr_regs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .tk0           (tk0),
     .tk1           (tk1),
     .tk2           (tk2),
     .tk3           (tk3),

@@ -48,19 +48,21 @@ package pdec_core_pkg;
     logic [2:0] kind;
     logic [3:0] stage;        // parent stage t of an f or g step
     logic [4:0] row;          // processing row of the step
+    logic       half;         // which 16 pairs of the row, at 32 lanes
     logic [1:0] src;
     logic       rd_pair;
     logic [5:0] rd_addr;
     logic [5:0] chan_addr_a;
     logic [5:0] chan_addr_b;
     logic       chan_swap;
-    logic       wr_mem;       // result written to the other pair at TK3
+    logic       to_row;       // result gathered into the row register
+    logic       wr_mem;       // gathered row written to the other pair at TK3
     logic       wr_pair;
     logic       wr_right;
     logic [5:0] wr_addr;
     logic       hold_left;    // result kept for the next step instead of written
     logic       hold_right;
-    logic       flush;        // held pair written at TK1 of this token
+    logic       flush;        // held pair written while this token is at TK0
     logic       wr_flop;      // result to the stage flops and node LLR register
     logic [3:0] beta_stage;   // b, stage of the left child whose codeword g uses
     logic [3:0] leaf_stage;   // stage of the node decided last

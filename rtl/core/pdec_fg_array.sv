@@ -1,6 +1,6 @@
-// Array of 32 f/g elements, 64 LLRs in and 32 out a cycle.
+// Array of 16 f/g elements, 32 LLRs in and 16 out a cycle.
 module pdec_fg_array #(
-  parameter int ELEMENTS = 32
+  parameter int ELEMENTS = 16
 ) (
   input  logic [8*ELEMENTS-1:0] operand_a,
   input  logic [8*ELEMENTS-1:0] operand_b,

@@ -96,6 +96,8 @@ module pdec_issue
   logic        step_defer;
   logic        step_no_write;
   logic        step_after_node;
+  logic        step_halves;
+  logic        step_half;
 
   token_t      candidate;
   logic        emit;
@@ -173,6 +175,7 @@ module pdec_issue
     candidate.kind = step_kind;
     candidate.stage = step_stage;
     candidate.row = row;
+    candidate.half = step_half;
     candidate.rd_pair = step_stage[0];
     candidate.rd_addr = stage_base(step_stage) + {1'b0, row};
     candidate.chan_addr_a = block_odd ? {slot, block_second[5:1]} : {slot, block_first[5:1]};
@@ -197,17 +200,22 @@ module pdec_issue
         candidate.wr_addr = stage_base(child) + 6'({1'b0, row} & (half - 6'd1));
         candidate.hold_left = step_defer && ({1'b0, step_count} == step_rows - 6'd2);
         candidate.hold_right = step_defer && step_last;
-        candidate.wr_mem = !step_no_write && !candidate.hold_left && !candidate.hold_right;
+        candidate.to_row = !step_no_write && !candidate.hold_left && !candidate.hold_right;
+        candidate.wr_mem = candidate.to_row && (step_half || !step_halves);
       end else begin
         candidate.wr_flop = 1'b1;
       end
     end
-    candidate.flush = step_hold_in && step_last;
+
+    // The held pair is written in the second half of the second row: no token
+    // reads the pair in a second half, and the step's own rows are held later.
+    candidate.flush = step_hold_in && (step_count == 5'd1) && step_half;
   end
 
   // HAZARDS
   // A step reads a row pair only after every write to that pair has landed;
-  // held rows are not written, so a step fed from them is not stopped.
+  // held rows are not written, so a step fed from them is not stopped. The
+  // second half of a row reads nothing and follows the first at once.
   always_comb begin
     blocked = 1'b0;
     if (step_after_node && step_count == 5'd0 && since_node < 2'(NODE_LATENCY - 1)) begin
@@ -226,13 +234,10 @@ module pdec_issue
       if (tk2.valid && tk2.wr_mem && tk2.wr_pair == candidate.rd_pair) begin
         blocked = 1'b1;
       end
-      if (tk0.valid && tk0.flush && tk0.stage[0] == candidate.rd_pair) begin
-        blocked = 1'b1;
-      end
     end
   end
 
-  assign emit = (state == STATE_OP) && !blocked;
+  assign emit = (state == STATE_OP) && (step_half || !blocked);
 
   // VISIT SETUP
   always_comb begin
@@ -292,6 +297,8 @@ module pdec_issue
       step_defer <= 1'b0;
       step_no_write <= 1'b0;
       step_after_node <= 1'b0;
+      step_halves <= 1'b0;
+      step_half <= 1'b0;
       visit_size <= 4'd0;
       visit_big <= 1'b0;
       visit_zero <= 1'b0;
@@ -316,7 +323,11 @@ module pdec_issue
         end
 
         STATE_OP: begin
-          if (emit) begin
+          if (emit && step_halves && !step_half) begin
+            step_half <= 1'b1;
+            wait_empty <= 1'b0;
+          end else if (emit) begin
+            step_half <= 1'b0;
             step_count <= step_count + 5'd1;
             step_row <= order_row(step_order, step_count + 5'd1, step_rows);
             wait_empty <= 1'b0;
@@ -402,6 +413,8 @@ module pdec_issue
     step_defer <= defer;
     step_no_write <= no_write;
     step_after_node <= after_node;
+    step_halves <= (kind != KIND_COMBINE) && !no_write && (stage >= 4'd6);
+    step_half <= 1'b0;
     if (defer) begin
       step_order <= start_last ? ORDER_B : ORDER_A;
     end else begin

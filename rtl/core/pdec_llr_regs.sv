@@ -5,13 +5,14 @@ module pdec_llr_regs
   input  logic         clk,
   input  logic         rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  token_t       tk0,
   input  token_t       tk1,
   input  token_t       tk2,
   input  token_t       tk3,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // channel rows, raw macro outputs
-  input  logic [511:0] chan_data,
+  // half rows of channel macros A and B, raw macro outputs
+  input  logic [255:0] chan_data,
 
   // internal-LLR read rows
   input  logic [255:0] rows_p0_left,
@@ -20,9 +21,9 @@ module pdec_llr_regs
   input  logic [255:0] rows_p1_right,
 
   // array
-  output logic [255:0] operand_a,
-  output logic [255:0] operand_b,
-  input  logic [255:0] result,
+  output logic [127:0] operand_a,
+  output logic [127:0] operand_b,
+  input  logic [127:0] result,
 
   // internal-LLR writes
   output logic         wr_en,
@@ -40,10 +41,10 @@ module pdec_llr_regs
   output logic [511:0] node_llr
 );
 
-  localparam int GROUPS = 16;
+  localparam int GROUPS = 8;
 
-  logic [255:0] chan_a;
-  logic [255:0] chan_b;
+  logic [127:0] chan_a;
+  logic [127:0] chan_b;
   logic [511:0] stage6;
   logic [255:0] stage5;
   logic [127:0] stage4;
@@ -61,20 +62,21 @@ module pdec_llr_regs
   logic [GROUPS-1:0] select_p0;
   logic [GROUPS-1:0] select_p1;
   logic [GROUPS-1:0] select_hold;
+  logic [GROUPS-1:0] select_half;
   logic [6:1]   select_stage [GROUPS];
-  logic         load_node_low;
-  logic         load_node_high;
+  logic [3:0]   load_node;
   logic         load_both;
+  logic         load_half;
   logic [6:1]   load_stage;
-  logic         load_stage6_high;
+  logic         load_row_high;
 
   // CHANNEL REGISTERS
   assign chan_load = tk1.valid && (tk1.src == SRC_CHAN) && ((tk1.kind == KIND_F) || (tk1.kind == KIND_G) || (tk1.kind == KIND_LOAD));
 
   always_ff @(posedge clk) begin
     if (chan_load) begin
-      chan_a <= chan_data[255:0];
-      chan_b <= chan_data[511:256];
+      chan_a <= chan_data[127:0];
+      chan_b <= chan_data[255:128];
     end
   end
 
@@ -89,14 +91,15 @@ module pdec_llr_regs
       select_p0 <= '0;
       select_p1 <= '0;
       select_hold <= '0;
+      select_half <= '0;
       for (int g = 0; g < GROUPS; g++) begin
         select_stage[g] <= '0;
       end
-      load_node_low <= 1'b0;
-      load_node_high <= 1'b0;
+      load_node <= '0;
       load_both <= 1'b0;
+      load_half <= 1'b0;
       load_stage <= '0;
-      load_stage6_high <= 1'b0;
+      load_row_high <= 1'b0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         select_chan[g] <= (tk1.src == SRC_CHAN);
@@ -104,6 +107,7 @@ module pdec_llr_regs
         select_p0[g] <= (tk1.src == SRC_MEM) && !tk1.rd_pair;
         select_p1[g] <= (tk1.src == SRC_MEM) && tk1.rd_pair;
         select_hold[g] <= (tk1.src == SRC_HOLD);
+        select_half[g] <= tk1.half;
         for (int t = 1; t <= 6; t++) begin
           select_stage[g][t] <= (tk1.src == SRC_FLOP) && (tk1.stage == 4'(t));
         end
@@ -111,31 +115,29 @@ module pdec_llr_regs
       for (int t = 1; t <= 6; t++) begin
         load_stage[t] <= tk1.valid && tk1.wr_flop && (tk1.stage == 4'(t + 1));
       end
-      load_stage6_high <= tk1.row[0];
-      load_node_low <= tk1.valid && tk1.wr_flop && !tk1.row[0];
-      load_node_high <= tk1.valid && tk1.wr_flop && tk1.row[0];
+      load_row_high <= tk1.row[0];
+      load_half <= tk1.half;
+      for (int q = 0; q < 4; q++) begin
+        load_node[q] <= tk1.valid && tk1.wr_flop && ({tk1.row[0], tk1.half} == 2'(q));
+      end
       load_both <= tk1.valid && (tk1.kind == KIND_LOAD);
     end
   end
 
   // OPERANDS
-  // Element e of a step at stage t takes LLRs e and e + 2^(t-1) of that stage;
-  // channel macro B holds the first operand when the block parity is odd.
-  for (genvar e = 0; e < 32; e++) begin : g_operand
+  // Element e in half h of a row takes pair 16h + e: LLRs 16h + e and
+  // 16h + e + 2^(t-1) of stage t. Channel macro B holds the first operand
+  // when the block parity is odd.
+  for (genvar e = 0; e < 16; e++) begin : g_operand
     localparam int G = e / 2;
     logic [7:0] stage_a [1:6];
     logic [7:0] stage_b [1:6];
 
     // Stage t has operands in elements below 2^(t-1) only.
-    assign stage_a[6] = stage6[8*e +: 8];
-    assign stage_b[6] = stage6[256 + 8*e +: 8];
-    if (e < 16) begin : g_stage5
-      assign stage_a[5] = stage5[8*e +: 8];
-      assign stage_b[5] = stage5[128 + 8*e +: 8];
-    end else begin : g_no_stage5
-      assign stage_a[5] = 8'd0;
-      assign stage_b[5] = 8'd0;
-    end
+    assign stage_a[6] = select_half[G] ? stage6[128 + 8*e +: 8] : stage6[8*e +: 8];
+    assign stage_b[6] = select_half[G] ? stage6[384 + 8*e +: 8] : stage6[256 + 8*e +: 8];
+    assign stage_a[5] = stage5[8*e +: 8];
+    assign stage_b[5] = stage5[128 + 8*e +: 8];
     if (e < 8) begin : g_stage4
       assign stage_a[4] = stage4[8*e +: 8];
       assign stage_b[4] = stage4[64 + 8*e +: 8];
@@ -181,16 +183,16 @@ module pdec_llr_regs
         b = select_swap[G] ? chan_a[8*e +: 8] : chan_b[8*e +: 8];
       end
       if (select_p0[G]) begin
-        a = rows_p0_left[8*e +: 8];
-        b = rows_p0_right[8*e +: 8];
+        a = select_half[G] ? rows_p0_left[128 + 8*e +: 8] : rows_p0_left[8*e +: 8];
+        b = select_half[G] ? rows_p0_right[128 + 8*e +: 8] : rows_p0_right[8*e +: 8];
       end
       if (select_p1[G]) begin
-        a = rows_p1_left[8*e +: 8];
-        b = rows_p1_right[8*e +: 8];
+        a = select_half[G] ? rows_p1_left[128 + 8*e +: 8] : rows_p1_left[8*e +: 8];
+        b = select_half[G] ? rows_p1_right[128 + 8*e +: 8] : rows_p1_right[8*e +: 8];
       end
       if (select_hold[G]) begin
-        a = hold_left[8*e +: 8];
-        b = hold_right[8*e +: 8];
+        a = select_half[G] ? hold_left[128 + 8*e +: 8] : hold_left[8*e +: 8];
+        b = select_half[G] ? hold_right[128 + 8*e +: 8] : hold_right[8*e +: 8];
       end
       operand_a[8*e +: 8] = a;
       operand_b[8*e +: 8] = b;
@@ -198,27 +200,34 @@ module pdec_llr_regs
   end
 
   // STAGE FLOPS AND NODE LLRS
+  // A 64-LLR child arrives in four quarters of 16, a 32-LLR child in two.
   always_ff @(posedge clk) begin
-    if (load_both) begin
-      node_llr <= {operand_b, operand_a};
+    if (load_both && !load_half) begin
+      node_llr[127:0] <= operand_a;
+      node_llr[383:256] <= operand_b;
     end
-    if (load_node_low) begin
-      node_llr[255:0] <= result;
+    if (load_both && load_half) begin
+      node_llr[255:128] <= operand_a;
+      node_llr[511:384] <= operand_b;
     end
-    if (load_node_high) begin
-      node_llr[511:256] <= result;
+    for (int q = 0; q < 4; q++) begin
+      if (load_node[q]) begin
+        node_llr[128*q +: 128] <= result;
+      end
     end
-    if (load_stage[6] && !load_stage6_high) begin
-      stage6[255:0] <= result;
+    for (int q = 0; q < 4; q++) begin
+      if (load_stage[6] && ({load_row_high, load_half} == 2'(q))) begin
+        stage6[128*q +: 128] <= result;
+      end
     end
-    if (load_stage[6] && load_stage6_high) begin
-      stage6[511:256] <= result;
+    if (load_stage[5] && !load_half) begin
+      stage5[127:0] <= result;
     end
-    if (load_stage[5]) begin
-      stage5 <= result;
+    if (load_stage[5] && load_half) begin
+      stage5[255:128] <= result;
     end
     if (load_stage[4]) begin
-      stage4 <= result[127:0];
+      stage4 <= result;
     end
     if (load_stage[3]) begin
       stage3 <= result[63:0];
@@ -232,16 +241,26 @@ module pdec_llr_regs
   end
 
   // STEP OUTPUT AND HELD ROWS
+  // Two halves of 16 results make one 256-bit macro row.
   always_ff @(posedge clk) begin
-    if (tk2.valid && tk2.wr_mem) begin
-      out_row <= result;
+    if (tk2.valid && tk2.to_row && !tk2.half) begin
+      out_row[127:0] <= result;
     end
-    if (tk2.valid && tk2.hold_left) begin
-      hold_left <= result;
+    if (tk2.valid && tk2.to_row && tk2.half) begin
+      out_row[255:128] <= result;
+    end
+    if (tk2.valid && tk2.hold_left && !tk2.half) begin
+      hold_left[127:0] <= result;
       hold_addr <= tk2.wr_addr;
     end
-    if (tk2.valid && tk2.hold_right) begin
-      hold_right <= result;
+    if (tk2.valid && tk2.hold_left && tk2.half) begin
+      hold_left[255:128] <= result;
+    end
+    if (tk2.valid && tk2.hold_right && !tk2.half) begin
+      hold_right[127:0] <= result;
+    end
+    if (tk2.valid && tk2.hold_right && tk2.half) begin
+      hold_right[255:128] <= result;
     end
   end
 
@@ -259,7 +278,7 @@ module pdec_llr_regs
   assign wr_right = tk3.wr_right;
   assign wr_addr = tk3.wr_addr;
   assign wr_data = out_row;
-  assign flush_en = tk1.valid && tk1.flush;
+  assign flush_en = tk0.valid && tk0.flush;
   assign flush_pair = hold_pair;
   assign flush_addr = hold_addr;
   assign flush_left = hold_left;

@@ -16,7 +16,7 @@ module pdec_psum
   input  logic [63:0] node_beta,
 
   // g-step bits for the array, TK2
-  output logic [31:0] beta
+  output logic [15:0] beta
 );
 
   logic [0:0]   left0;
@@ -138,7 +138,8 @@ module pdec_psum
     end
   end
 
-  assign beta = tk2.row[0] ? row_bits[63:32] : row_bits[31:0];
+  // Half h of row r takes bits 32r + 16h of the 64-bit block.
+  assign beta = row_bits[16 * {tk2.row[0], tk2.half} +: 16];
 
   // LEFT-CHILD CODEWORD UPDATE
   always_ff @(posedge clk) begin

@@ -30,7 +30,7 @@ module pdec_scan_tb;
     .cfg_upper   (1'b0),
     .cfg_slot    (1'b0),
     .cfg_harq    (1'b0),
-    .chan_data   (512'd0),
+    .chan_data   (256'd0),
     .sched_data  (32'd0),
     .btype_data  (32'd0),
     .scan_en     (scan_en),

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module pdec_core_tb;
 
-  localparam int LANES = 64;
+  localparam int LANES = 32;
   localparam int WORDS = 4096;
 
   // CASE FILES
@@ -33,6 +33,7 @@ module pdec_core_tb;
   logic               chan_rd;
   logic [5:0]         chan_addr_a;
   logic [5:0]         chan_addr_b;
+  logic               chan_half;
   logic [8*LANES-1:0] chan_data;
   logic               sched_rd;
   logic [7:0]         sched_addr;
@@ -59,6 +60,7 @@ module pdec_core_tb;
     .chan_rd     (chan_rd),
     .chan_addr_a (chan_addr_a),
     .chan_addr_b (chan_addr_b),
+    .chan_half   (chan_half),
     .chan_data   (chan_data),
     .sched_rd    (sched_rd),
     .sched_addr  (sched_addr),
@@ -91,9 +93,15 @@ module pdec_core_tb;
     return data;
   endfunction
 
+  logic [255:0] row_a;
+  logic [255:0] row_b;
+
+  assign row_a = channel_row(chan_addr_a, 1'b0);
+  assign row_b = channel_row(chan_addr_b, 1'b1);
+
   always_ff @(posedge clk) begin
     if (chan_rd) begin
-      chan_data <= {channel_row(chan_addr_b, 1'b1), channel_row(chan_addr_a, 1'b0)};
+      chan_data <= chan_half ? {row_b[255:128], row_a[255:128]} : {row_b[127:0], row_a[127:0]};
     end
     if (sched_rd) begin
       sched_data <= sched_image[256 * image + sched_addr];

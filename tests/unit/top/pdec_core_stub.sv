@@ -2,7 +2,7 @@
 module pdec_core
   import pdec_stub_pkg::*;
 #(
-  parameter int LANES = 64
+  parameter int LANES = 32
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -17,6 +17,7 @@ module pdec_core
   output logic               chan_rd,
   output logic [5:0]         chan_addr_a,
   output logic [5:0]         chan_addr_b,
+  output logic               chan_half,
   input  logic [8*LANES-1:0] chan_data,
   output logic               sched_rd,
   output logic [7:0]         sched_addr,
@@ -39,6 +40,7 @@ module pdec_core
   logic slot_q;
 
   assign scan_out   = 8'd0;
+  assign chan_half  = 1'b0;
   assign sched_rd   = 1'b0;
   assign sched_addr = 8'd0;
   assign btype_rd   = 1'b0;
