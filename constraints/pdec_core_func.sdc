@@ -30,10 +30,11 @@ set_output_delay {*}$core_clock -max 350 $status_outputs
 set_output_delay {*}$core_clock -min 0 $status_outputs
 
 # CHANNEL MEMORY
-# Read data comes raw from the two channel macros of the top: 218 ps clock to output, 240 ps with the derate of
-# their typical-only view, then up to two buffers to the west edge (390 ps at the top's placement). The early
-# figure rests on the macros' early clock to output and reached 199.7 ps there.
-set_input_delay {*}$core_clock -max 400 [get_ports {chan_data[*]}]
+# Read data comes from the two channel macros of the top: 218 ps clock to output, 240 ps with the derate of
+# their typical-only view, the half-row select beside them, then up to two buffers to the west edge (390 ps at
+# the top's placement at 64 lanes, without the select). The early figure rests on the macros' early clock to
+# output and reached 199.7 ps there.
+set_input_delay {*}$core_clock -max 430 [get_ports {chan_data[*]}]
 set_input_delay {*}$core_clock -min 190 [get_ports {chan_data[*]}]
 
 # Read enable and row addresses pass a clamp, the arbiter of the top and its fan-out to both macros into their
@@ -41,6 +42,10 @@ set_input_delay {*}$core_clock -min 190 [get_ports {chan_data[*]}]
 set channel_outputs [get_ports {chan_rd chan_addr_a[*] chan_addr_b[*]}]
 set_output_delay {*}$core_clock -max 520 $channel_outputs
 set_output_delay {*}$core_clock -min 0 $channel_outputs
+
+# The half-row select passes a clamp to a flop of the top beside the channel macros.
+set_output_delay {*}$core_clock -max 350 [get_ports chan_half]
+set_output_delay {*}$core_clock -min 0 [get_ports chan_half]
 
 # SCHEDULE AND BIT-TYPE MEMORIES
 # Their macros stand in the top's north-west corner, about 60 um from the pins (415 ps at the first placement).

@@ -32,7 +32,7 @@ set_input_delay {*}$core_clock -min 20 $control_inputs
 set memory_inputs [get_ports {chan_data[*] sched_data[*] btype_data[*]}]
 set_input_delay {*}$core_clock -max 2000 $memory_inputs
 set_input_delay {*}$core_clock -min 200 $memory_inputs
-set core_outputs [get_ports {busy done sched_error chan_rd chan_addr_a[*] chan_addr_b[*] sched_rd sched_addr[*] btype_rd btype_addr[*] node_valid node_bits[*] node_mask[*]}]
+set core_outputs [get_ports {busy done sched_error chan_rd chan_addr_a[*] chan_addr_b[*] chan_half sched_rd sched_addr[*] btype_rd btype_addr[*] node_valid node_bits[*] node_mask[*]}]
 set_output_delay {*}$core_clock -max 2000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 

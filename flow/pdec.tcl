@@ -1,14 +1,13 @@
 # OUTLINE
 # Utilization is counted flat: the standard cells of both levels and the eleven macros over the top's core,
-# at 52% in a 1.4:1 rectangle. At their last placements the partition held 50,068 cells of 7,267 um2 and
-# 2,714 taps of 79 um2, and the top 16,572 cells of 2,272 um2 and 4,566 taps of 133 um2; the macros take
-# 10,868 um2 (six 64x256, two 256x32, one 128x64, two 64x64 register files). That is 20,619 um2, so the core
-# needs 20,619 / 0.52 = 39,653 um2: sqrt(1.4 x 39,653) = 235.6 um wide and 235.6 / 1.4 = 168.3 um tall,
-# 168.21 um in whole rows (52.0%). The top's taps shrink with its rows, so the figure after placement is
-# measured again by the floorplan check.
+# at 52% in a 1.4:1 rectangle. At 32 lanes synthesis gives 5,748 um2 of partition cells and 1,676 um2 of top
+# cells; at 64 lanes the routed cells with taps came to 1.20 and 1.41 times synthesis, so about 6,910 and
+# 2,360 um2. The macros take 10,868 um2 (six 64x256, two 256x32, one 128x64, two 64x64 register files). That is
+# 20,138 um2, so the core needs 20,138 / 0.52 = 38,727 um2: sqrt(1.4 x 38,727) = 232.8 um wide and
+# 232.8 / 1.4 = 166.3 um tall, 166.32 um in whole rows. The floorplan check measures the figure on the layout.
 set design pdec
-set core_width 235.6
-set core_height 168.21
+set core_width 232.8
+set core_height 166.32
 set core_margin 1.08
 set target_utilization 52
 
@@ -34,9 +33,9 @@ set east_band [expr {$core_width - $west_band - $partition_width}]
 # to south, the schedule and bit-type macros side by side, then channel A and channel B, 4 um apart and all
 # mirrored so that their pins face the partition. The decoded-bit buffer stands on the east edge, pins west.
 set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram7_128x64}
-set block_views {
-  build/flow/pdec_core/views/pdec_core.lef build/flow/pdec_core/views/pdec_core_slow.lib
-}
+# The partition's views lie beside this level's layout folder in the flow's build.
+set flow_build [expr {[info exists ::env(FLOW_OUT)] ? [file dirname [file dirname $::env(FLOW_OUT)]] : "build/flow"}]
+set block_views [list $flow_build/pdec_core/views/pdec_core.lef $flow_build/pdec_core/views/pdec_core_slow.lib]
 set config_height 42.0
 set channel_height 46.8
 set buffer_width 16.72

@@ -1,11 +1,11 @@
 # OUTLINE
 # The partition holds most of the block's cells, so its rows are denser than the 52% of the whole block (see
-# pdec.tcl). At its last placement it held 50,068 cells of 7,267 um2 and 2,714 taps of 79 um2; the six macros
-# take 6,693 um2 (four 33.25 x 46.8 um, two 8.36 x 28 um), 14,039 um2 in all. At about 61% that needs
-# 23,015 um2. The height leaves the top an 18 um north band and a 7 um south channel: 140.4 um (520 rows),
-# so the width is 165.0 um and the density 14,039 / 23,166 = 60.6%. The west macros then leave a 46.8 um gap.
+# pdec.tcl). At 32 lanes synthesis gives 5,748 um2 of cells; at 64 lanes the routed cells with taps came to
+# 1.20 times synthesis, so about 6,910 um2. The six macros take 6,693 um2 (four 33.25 x 46.8 um, two
+# 8.36 x 28 um), 13,603 um2 in all, and at about 61% that needs 22,300 um2. The height stays 140.4 um
+# (520 rows), which leaves the west macros a 46.8 um gap for the channel bus, so the width is 158.0 um.
 set design pdec_core
-set core_width 165.0
+set core_width 158.0
 set core_height 140.4
 set core_margin 1.08
 set target_density 61
@@ -36,18 +36,20 @@ set pin_band 3.0
 # PINS
 # Port patterns, edge, layer rule, from, to (um along the edge from the core's south or west end), and an
 # optional range of bus bits. Layer "beside_macros" puts a pin on M6 where it lies beside a macro and on M4 in
-# the gap. The channel rows of macro A (bits 0 to 255) enter the north half of the west edge, those of macro B
-# the south half, as the two macros stand in the top's west band; the row requests sit on M6 in the middle.
+# the gap. The half rows of channel macro A (bits 0 to 127) enter the north half of the west edge, those of
+# macro B the south half, as the two macros stand in the top's west band; the row requests sit on M6 in the
+# middle.
 # Control, status and the clock group round the middle of the north and south edges, where the top's power
 # sequencer and clock gate stand.
 set middle_y [expr {$core_height / 2}]
 set middle_x [expr {$core_width / 2}]
 set pin_groups [list \
-  [list chan_data*   west  beside_macros 6.0 [expr {$middle_y - 2.4}] 256 511] \
-  [list chan_data*   west  beside_macros [expr {$middle_y + 2.4}] [expr {$core_height - 6.0}] 0 255] \
-  [list chan_addr_b* west  M6 [expr {$middle_y - 2.8}] [expr {$middle_y - 0.5}]] \
-  [list chan_rd      west  M6 [expr {$middle_y - 0.1}] [expr {$middle_y + 0.1}]] \
-  [list chan_addr_a* west  M6 [expr {$middle_y + 0.5}] [expr {$middle_y + 2.8}]] \
+  [list chan_data*   west  beside_macros 6.0 [expr {$middle_y - 2.4}] 128 255] \
+  [list chan_data*   west  beside_macros [expr {$middle_y + 2.4}] [expr {$core_height - 6.0}] 0 127] \
+  [list chan_addr_b* west  M6 [expr {$middle_y - 3.2}] [expr {$middle_y - 0.9}]] \
+  [list chan_rd      west  M6 [expr {$middle_y - 0.5}] [expr {$middle_y - 0.3}]] \
+  [list chan_half    west  M6 [expr {$middle_y + 0.3}] [expr {$middle_y + 0.5}]] \
+  [list chan_addr_a* west  M6 [expr {$middle_y + 0.9}] [expr {$middle_y + 3.2}]] \
   [list {sched_rd sched_addr* sched_data*} north M5 4.0 22.0] \
   [list btype_*      north M5 23.0 41.0] \
   [list rst_n        north M5 [expr {$middle_x - 15.0}] [expr {$middle_x - 14.0}]] \

@@ -12,7 +12,7 @@ check-floorplan-core: $(FLOW_BUILD)/pdec_core/layout/5_detail.odb
 
 # The top's utilization counts the partition's cells and macros from its own placed layout.
 check-floorplan-top: $(FLOW_BUILD)/pdec/layout/5_detail.odb $(FLOW_BUILD)/pdec_core/layout/5_detail.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/pdec/layout/5_detail.def \
+	FLOW_OUT=$(FLOW_BUILD)/pdec/layout $(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/pdec/layout/5_detail.def \
 	  --block-def pdec_core=$(FLOW_BUILD)/pdec_core/layout/5_detail.def \
 	  --settings flow/pdec.tcl --report $(FLOW_BUILD)/pdec/layout/check_floorplan.txt
 

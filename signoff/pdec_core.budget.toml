@@ -11,7 +11,7 @@ input_ns = [0.02, 0.28]
 [[timing.port]]
 name = ["chan_data*"]
 modes = ["func"]
-input_ns = [0.19, 0.40]
+input_ns = [0.19, 0.43]
 
 [[timing.port]]
 name = ["sched_data*", "btype_data*"]
@@ -27,6 +27,11 @@ output_ns = [0.0, 0.52]
 name = ["sched_rd", "sched_addr*", "btype_rd", "btype_addr*"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["chan_half"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = ["busy", "done", "sched_error"]
