@@ -3,11 +3,13 @@ Core pipeline
 
 The core walks the node schedule and turns every node visit into a short
 list of f/g steps followed by one node decision. A step at parent stage
-``t`` (``2^t`` LLRs) produces the ``2^(t-1)`` LLRs of one child, 32 a
-cycle, so it takes ``max(1, 2^(t-6))`` cycles. The issue unit
+``t`` (``2^t`` LLRs) produces the ``2^(t-1)`` LLRs of one child, 16 a
+cycle, so it takes ``max(1, 2^(t-5))`` cycles. The issue unit
 (``pdec_issue``) emits one operation a cycle, called a token, and the
-token travels down a fixed four-stage pipeline. Because every latency in
-that pipeline is fixed, the issue unit knows when each result exists and
+token travels down a fixed four-stage pipeline. A step at stage 6 or above
+works on rows of 64 LLRs (32 operand pairs), and each row is issued as two
+tokens, one for each half row of 16 pairs. Because every latency in that
+pipeline is fixed, the issue unit knows when each result exists and
 resolves all hazards by itself, without stalls further down.
 
 The core registers ``start`` and the configuration in the start cycle;
@@ -30,11 +32,12 @@ unit                job
                     owns the token pipeline and the hazard rules
 ``pdec_llr_mem``    the four 64x256 internal-LLR macros as pairs P0 and P1,
                     with a read register behind every macro
-``pdec_llr_regs``   channel read registers, stage flops, held rows, step output
-                    register, operand select and the node's LLR register
-``pdec_fg_array``   32 f/g elements, combinational between registers
+``pdec_llr_regs``   channel read registers, stage flops, held rows, the row
+                    register that gathers two halves, operand and half-row
+                    select, and the node's LLR register
+``pdec_fg_array``   16 f/g elements, combinational between registers
 ``pdec_psum``       left-child codewords per stage, combine network, the two
-                    1R1W 64x64 partial-sum macros, the g-step bits
+                    1R1W 64x64 partial-sum macros, 16 g-step bits a cycle
 ``pdec_node_unit``  special-node decisions, fixed latency ``NODE_LATENCY``
 ==================  ============================================================
 
@@ -45,19 +48,53 @@ Token pipeline
 stage    work
 =======  ================================================================
 TK0      token register drives the read addresses of the internal-LLR,
-         channel and partial-sum macros
-TK1      macros return data; data is registered at the end of the cycle;
-         a held row pair is written back (flush)
-TK2      operand select, f/g array, g-step bits from the partial sums;
-         results go to the stage flops, the node LLR register, the held
-         rows or the step output register; node starts reach the node unit
-TK3      the step output register is written into one macro of the other
-         pair
+         channel and partial-sum macros (the internal-LLR row only for a
+         first half); a held row pair is written back (flush)
+TK1      macros return data; data is registered at the end of the cycle
+TK2      operand and half-row select, f/g array, g-step bits from the
+         partial sums; results go to the stage flops, the node LLR
+         register, one half of the held rows or one half of the row
+         register; node starts reach the node unit
+TK3      the row register is written into one macro of the other pair,
+         with the second half of the row
 =======  ================================================================
 
 A narrow step reads the stage flops written by the token before it, so
-consecutive narrow tokens run back to back. Every macro output, the
-channel rows included, is registered before any logic.
+consecutive narrow tokens run back to back. Every macro output is
+registered before any logic. The channel rows are the exception: the top
+selects a half row of each channel macro with ``chan_half``, which it
+registers beside the macros, and the core registers the 256 bits it
+receives.
+
+Token fields
+~~~~~~~~~~~~
+
+======================================  ================================================
+field                                   meaning
+======================================  ================================================
+``kind``                                F, G, LOAD, NODE, COMBINE or ZERO (node decided
+                                        by the core)
+``stage``, ``row``                      parent stage ``t`` and processing row
+``half``                                which 16 operand pairs of the row
+``src``                                 operands from the channel macros, the
+                                        internal-LLR macros, the stage flops or the
+                                        held rows
+``rd_pair``, ``rd_addr``                internal-LLR row read at TK0
+``chan_addr_a``, ``chan_addr_b``        channel rows of macros A and B
+``chan_swap``                           operands swapped where B holds the first one
+``to_row``                              result gathered into the row register
+``wr_mem``                              row register written at TK3 (with the second
+                                        half, or for a step without halves)
+``wr_pair``, ``wr_right``, ``wr_addr``  macro and row of that write
+``hold_left``, ``hold_right``           result kept in the held rows instead of written
+``flush``                               held pair written while this token is at TK0
+``wr_flop``                             result to the stage flops and the node LLR
+                                        register
+``beta_stage``                          stage ``b`` of the left child whose codeword the
+                                        g-step uses
+``leaf_stage``, ``leaf_zero``           stage of the node decided last, and whether it
+                                        has no codeword
+======================================  ================================================
 
 Memory layout
 -------------
@@ -65,7 +102,8 @@ Memory layout
 The internal LLRs of stage ``s`` live in pair ``s mod 2``. In a pair the
 left macro holds the first half of the stage and the right macro the
 second half, 32 LLRs a row, so row ``r`` of both macros holds the operand
-pairs ``(32r + e, 2^(s-1) + 32r + e)`` of one step row.
+pairs ``(32r + e, 2^(s-1) + 32r + e)`` of one step row. Half ``h`` of the
+row is the pairs ``e = 16h`` to ``16h + 15``.
 
 =========  =====================  ====================  =====================
 stage      LLRs                   place                 rows a macro
@@ -81,14 +119,19 @@ node       up to 64               node LLR register
 
 A step at stage ``t`` writes its output row ``r`` to the left macro of
 the child (row ``r``) when ``r`` lies in the first half of its rows, else
-to the right macro. Output rows of a child of 64 go to the two halves of
-the stage-6 flops. Every narrow and stage-6 result is also written to the
-node LLR register, so the node unit always reads one register.
+to the right macro. The 16 results of each half go into their half of
+the row register, and the whole row is written at TK3 of the second half.
+The stage flops take a child of 64 in four quarters of 16 results (two
+rows of two halves) and a child of 32 in two. Every narrow and stage-6
+result is also written to its quarter of the node LLR register, so the
+node unit always reads one register.
 
 Root steps read the channel macros with the mapping of the
 specification: block ``q[10:5]`` of the first operand and its partner
 ``2^(n-1)`` positions on lie in different macros, and the array swaps the
-operands of a row where macro B holds the first one (finding R2).
+operands of a row where macro B holds the first one (finding R2). Both
+halves of a root row read the channel macros, and ``chan_half`` picks 16
+LLRs of each.
 
 Partial sums
 ~~~~~~~~~~~~
@@ -104,7 +147,10 @@ stage ``b`` (``b`` is the number of trailing zeros of the next node's
 position), bit ``i`` of the stage-``b`` codeword is the node's bit
 ``i mod 2^s`` plus ``S_j`` at ``i mod 2^j`` for every stage ``j`` from
 ``s`` to ``b - 1`` where bit ``j`` of ``i`` is 0. The combine network
-forms one 64-bit row of it a cycle from four parts:
+forms, in each g token, the 64-bit block of it that holds the token's row
+(rows ``2m`` and ``2m + 1`` share block ``m``), and half ``h`` of row
+``r`` takes bits ``32 (r mod 2) + 16h`` to ``32 (r mod 2) + 16h + 15``.
+The block is formed from four parts:
 
 - the node's codeword, replicated to 64 bits (used in the very cycle the
   node unit gives it, then from a holding register),
@@ -131,10 +177,11 @@ A visit to node ``(type, s, p)`` issues, in order:
 Rate-0 nodes need no LLRs, so their last step is left out: an f-step is
 dropped, and a g-step that would produce only their LLRs becomes a
 one-cycle combine token (or, at stage 8 and up, a g pass without LLR
-writes, which keeps the partial-sum writes). A rate-0 node of 64 or fewer
-is decided by the core itself as its start reaches TK2: its codeword is
-``pc`` and its bits are ``pc`` times ``G``. A rate-0 node longer than 64
-has no start and gives no ``node_valid``; its codeword counts as zero.
+writes, which keeps the partial-sum writes and is not split into halves).
+A rate-0 node of 64 or fewer is decided by the core itself as its start
+reaches TK2: its codeword is ``pc`` and its bits are ``pc`` times ``G``. A
+rate-0 node longer than 64 has no start and gives no ``node_valid``; its
+codeword counts as zero.
 
 Row orders and held rows
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,10 +189,12 @@ Row orders and held rows
 A wide f-step follows the step that wrote its parent stage directly. The
 producer ends on one matching row pair of the child (left row ``y`` and
 right row ``y``); those two rows are held in registers instead of being
-written, and the next step takes its first row from them. Its other rows
-are read from the macros, which by then hold every other row. The held
-pair is written to both macros of the pair in the cycle after the
-consumer's last read (TK1 of its last token). The producer alternates
+written, and the next step takes its first row from them. The held rows
+fill half by half, as the producer's two last rows arrive. The consumer's
+other rows are read from the macros, which by then hold every other row.
+The held pair is written to both macros of the pair while the second half
+of the consumer's second row is at TK0. No token reads a pair in a second
+half, and the consumer's own held rows come later. The producer alternates
 ``y`` between the last and the first row pair, so the consumer's first
 row is always row 0 or its last row:
 
@@ -163,19 +212,20 @@ The row of the next token is computed a cycle ahead and registered.
 Timing
 ------
 
-The longest paths are the TK2 paths: operand select, f/g element (two
-adders shared by f and g, saturation, the f choice among ``a``, ``b``,
-``-a`` and ``-b``) and the destination registers. The operand and
-destination selects are decoded from the token at TK1 and registered, and
-the operand selects are kept once per pair of elements, so the select
-fan-out stays low. The g-step bits reach the element's final choice, not
-its adders. A trial synthesis of the whole core at the slow corner with
-RVT cells only meets 1.017 ns by the synthesis tool's layout estimate,
-with 3 ps to spare (an estimate, before placement). Its worst paths run
-from the operand selects through the array into the node LLR register,
-the held rows and the stage-6 flops. That run joined the copies of the
-operand selects, which synthesis must keep apart for the fan-out to stay
-as designed.
+The longest paths are the TK2 paths: operand and half-row select, f/g
+element (two adders shared by f and g, saturation, the f choice among
+``a``, ``b``, ``-a`` and ``-b``) and the destination registers. The
+operand and destination selects are decoded from the token at TK1 and
+registered, and the operand selects are kept once per pair of elements, so
+the select fan-out stays low. The g-step bits reach the element's final
+choice, not its adders. A trial synthesis of the whole 64-lane core at the
+slow corner with RVT cells only met 1.017 ns by the synthesis tool's
+layout estimate, with 3 ps to spare (an estimate, before placement). Its
+worst paths run from the operand selects through the array into the node
+LLR register, the held rows and the stage-6 flops. That run joined the
+copies of the operand selects, which synthesis must keep apart for the
+fan-out to stay as designed. No timing figure of the 32-lane core, with
+its half-row select, is recorded yet.
 
 Elsewhere the issue logic registers the next row and the split stage
 comes with the walk entry; the pc loop keeps its lowest pending position
@@ -188,9 +238,10 @@ Hazards
 hazard                                 rule
 =====================================  ==========================================
 read of a pair with writes in flight   the issue unit holds a token that reads a
-                                       pair while a token at TK0 to TK2 writes it,
-                                       or a flush of it is issued; held rows are
-                                       not writes, so a step fed from them runs on
+                                       pair while a token at TK0 to TK2 writes it;
+                                       held rows are not writes, so a step fed
+                                       from them runs on, and a second half reads
+                                       nothing and is never held
 single-port macro                      read, write and flush never meet on one
                                        macro (assertion in ``pdec_llr_mem``)
 node decision to g-step                the first g token after a node start is
@@ -244,22 +295,25 @@ cycles into the decoded-bit buffer). For the throughput code
 (``tests/cases/rate_half_2048.nodes``, 103 schedule words) with
 ``NODE_LATENCY = 3``:
 
-==========================================  ==========
-term                                        cycles
-==========================================  ==========
-wide f/g steps (child of 64 or more)        306
-narrow f/g steps                            139
-node visits (102) and start, drain, output  316
-total                                       761
-==========================================  ==========
+==========================================  ========  ========
+term                                        32 lanes  64 lanes
+==========================================  ========  ========
+wide f/g steps (child of 64 or more)        612       306
+narrow f/g steps                            169       139
+node visits (102) and start, drain, output  315       316
+total                                       1,096     761
+==========================================  ========  ========
 
-That is 89 cycles (10.5%) below the 850 of the specification. The model and
-the RTL agree exactly on every plain decode of the test cases. The node
-term is about three cycles a visit of a node unit (the start and the node
-latency of 3, which the first g token of the next visit meets), plus 8
-cycles from the decode start to the first token and 5 from the last
-decision into the decoded-bit buffer. Rate-0 nodes of 64 or fewer cost one
-cycle and no LLR step, which saves about 30 cycles on this code.
+The 64-lane column is ``model/cycle_model.py --lanes 64``. The 32-lane
+total is 104 cycles (8.7%) below the 1,200 of the specification. A narrow
+step with a child of 32 takes two cycles, which costs 30 cycles on this
+code. The model and the RTL agree exactly on every plain decode of the
+test cases. The node term is about three cycles a visit of a node unit
+(the start and the node latency of 3, which the first g token of the next
+visit meets), plus 8 cycles from the decode start to the first token and 5
+from the last decision into the decoded-bit buffer. Rate-0 nodes of 64 or
+fewer cost one cycle and no LLR step, which saved about 30 cycles on this
+code at 64 lanes.
 
 Extended decodes also depend on the sequencer's pc loop, which the model
 does not count. Measured on the unit testbench:
@@ -267,12 +321,12 @@ does not count. Measured on the unit testbench:
 ================================  ======  ======  ========
 decode                            log2 N  model   measured
 ================================  ======  ======  ========
-throughput code, plain            11      761     761
-plain N = 2,048, K = 1,500        11      720     720
-plain N = 1,024, K = 700          10      375     375
-first transmission N = 1,024      10      400     400
-extended decode N = 2,048         11      659     661
-extended decode N = 1,024         10      342     342
+throughput code, plain            11      1,096   1,096
+plain N = 2,048, K = 1,500        11      1,062   1,062
+plain N = 1,024, K = 700          10      518     518
+first transmission N = 1,024      10      541     541
+extended decode N = 2,048         11      951     953
+extended decode N = 1,024         10      468     468
 ================================  ======  ======  ========
 
 Verification
@@ -309,7 +363,8 @@ values.
 Size
 ----
 
-A trial synthesis to generic gates (before mapping, an estimate) gives:
+A trial synthesis of the 64-lane core to generic gates (before mapping,
+an estimate) gave:
 
 ==================  ========  =========
 unit                cells     registers
@@ -328,3 +383,8 @@ Most registers sit in the read registers of the four internal-LLR macros
 (1,024), the stage flops and the node LLR register (1,520), the held rows
 and step output (768), the prepared-node queue (about 1,000) and the copy
 store (512).
+
+At 32 lanes the f/g array and the channel read registers halve, while the
+read registers, the held rows and the row register keep whole rows. The
+mapped synthesis of the partition went from 46,132 cells at 64 lanes to
+42,162 at 32 (*pdec specification*, section Lane count).

@@ -6,10 +6,12 @@ by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundary and the corners, the clock
 and power plans, and the design's own hazards. Findings R1 to R15 come
 from the first review. S1 to S5 are the cases of a second review of the
-plan. Every fix is now part of the specification. A covering test or run
+plan. L1 to L4 come from the review of the change from 64 to 32 lanes.
+Every fix is now part of the specification. A covering test or run
 that does not exist yet is marked "not yet written", and a check that
 exists but has not been run on the design yet is marked "not yet run".
-The runs named below are recorded in runs/.
+The runs named below are recorded in runs/. Their layout and sign-off
+results are of the 64-lane block. No 32-lane layout is recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,9 @@ The runs named below are recorded in runs/.
      - serious
      - Stages of 64 LLRs or less in flops, f/g output fed straight back,
        held rows between wide steps, decisions bypassed into the next
-       g-step, cycle model before the RTL (761 cycles).
+       g-step, cycle model before the RTL (761 cycles at 64 lanes). The
+       block is now built at 32 lanes, where the budget is 1,200 and the
+       model gives 1,096 (L1).
      - tb/pdec_tb.sv run +test=workload (goal ``bench_decode_cycles``),
        model/cycle_model.py on tests/cases/rate_half_2048.nodes
    * - R2
@@ -74,10 +78,12 @@ The runs named below are recorded in runs/.
        about 480 pin slots on M4 and M6 at two tracks, against 526 pins.
      - serious
      - Bus enters along the whole west edge on M6 over the macros, M4 in
-       the gap.
+       the gap. The 32-lane bus has 256 bits (270 pins) and keeps this
+       placement (L3).
      - scripts/check_floorplan.py pin sides and layers at the partition
        (pass), global route of the partition (no overflow against track
-       capacity, runs/route.rst), sign-off routing (pass)
+       capacity, runs/route.rst), sign-off routing (pass), all on the
+       64-lane layouts
    * - R7
      - Clock insertion split leaves no margin
      - 110 ps to the core pin and 220 ps in the core give 346 ps with 5%
@@ -151,8 +157,8 @@ The runs named below are recorded in runs/.
      - A 2N decode needs its own schedule and map, and writes are refused
        during a decode, so each event reloads up to 512 words.
      - minor
-     - None in hardware: the reload (about 9 us through the command channel)
-       is done while VDD_DEC is off.
+     - None in hardware: the reload (about 9 us through the command channel,
+       L4) is done while VDD_DEC is off.
      - tb/pdec_tb.sv run +test=harq (maps rewritten while asleep)
    * - S1
      - A reset during sleep can open the clamps on a dead rail
@@ -216,6 +222,55 @@ The runs named below are recorded in runs/.
      - The decided codeword goes from the node unit straight into the
        combine network and the g-step in the cycle it leaves the unit,
        three cycles after the node starts, within the four the
-       requirements allow. The cycle budget holds (761 cycles).
-     - tests/unit/core run of rate_half_2048 (761 cycles, bit-exact),
-       tb/pdec_tb.sv run +test=workload (762 cycles)
+       requirements allow. The cycle budget holds (761 cycles at 64
+       lanes, 1,096 at 32).
+     - tests/unit/core run of rate_half_2048 (1,096 cycles, bit-exact;
+       761 at 64 lanes), tb/pdec_tb.sv run +test=workload (1,097 cycles;
+       762 at 64 lanes)
+   * - L1
+     - 32-lane cycle estimate keeps the narrow steps at their 64-lane cost
+     - The estimate of 1,070 cycles (2 x 306 + 455) doubles only the wide
+       steps. Every step from a 64-LLR stage to a 32-LLR child takes two
+       cycles at 32 lanes.
+     - minor
+     - The 32-lane cycle model counts every step by its child size and
+       must give at most 1,170 cycles before the RTL changes. It gives
+       1,096.
+     - model/cycle_model.py on tests/cases/rate_half_2048.nodes (1,096
+       cycles), tb/pdec_tb.sv run +test=workload against 1,200 (goal
+       ``bench_decode_cycles``, 1,097 cycles)
+   * - L2
+     - Cell saving at 32 lanes assumed and overstated
+     - The estimate took about 8,000 cells off the partition. The macro
+       read registers stay whole rows, a 256-bit gather register and the
+       half-row multiplexers are added, and only the f/g array and the
+       core's channel input register halve.
+     - minor
+     - A trial synthesis at 32 lanes must come nearer 48,000 cells than
+       59,152. It gives 55,561 (42,162 + 13,399), against 59,164 at 64
+       lanes with the same settings.
+     - trial syntheses of commits 1bfcf03 (64 lanes) and d202046
+       (32 lanes), both counts in the specification, section Lane count
+   * - L3
+     - West-edge pin capacity miscounted for ASAP7 pitches
+     - M4 at 48 nm pitch, with pins two tracks apart, holds about 270 pins
+       in 26 um, against about 270 for the 256-bit bus and its row
+       requests.
+     - minor
+     - M6 pins over the west internal-LLR macros as well as M4 pins in the
+       46.8 um gap between them.
+     - scripts/check_floorplan.py pin sides and layers at the partition,
+       global route of the partition with no overflow (not yet run at 32
+       lanes)
+   * - L4
+     - HARQ reload time ignores the crossing on every word
+     - 1.3 us for a full reload assumed a window write every hclk cycle.
+       Each write waits for its request to cross to clk_dec and its
+       acknowledge to return, about 7 hclk cycles a word, so the 512 words
+       take about 9 us.
+     - minor
+     - The figure is stated in the specification and in *pdec interface*,
+       section Command channel.
+     - No run measures the rate. The figure is computed from the command
+       channel's handshake, and tb/pdec_tb.sv run +test=harq writes the
+       extended maps while asleep without timing them.

@@ -35,8 +35,8 @@ Data flows from west to east:
    LLRs into channel memory, 32 LLRs a row.
 2. Firmware writes the codeword's node schedule and bit-type map, then
    START. The core's sequencer walks the schedule. The f/g array reads
-   64 LLRs a cycle, from the channel memory at the root and from the
-   internal-LLR memories or the flop stages below it, and writes 32.
+   32 LLRs a cycle, from the channel memory at the root and from the
+   internal-LLR memories or the flop stages below it, and writes 16.
 3. The special-node units decide each node in one visit. The decided
    bits go up the tree as partial sums and leave the core as one
    ``node_valid`` word a node, with a mask of the output bits.
@@ -81,28 +81,60 @@ Code and numbers
   found through the source table of the bit-type memory (section
   Bit-type memory), so no pairing order is assumed.
 - Throughput: a plain rate-1/2 code of N = 2,048 (K = 1,024 output bits)
-  decodes in at most 850 ``clk_dec`` cycles, so 1,024 bits take at most
-  865 ns, about 1.18 Gb/s. The count runs from the cycle the core decode
-  starts to the cycle the frame's last output bit is written to the
-  decoded-bit buffer. The block shows the last frame's count in the
-  DEC_CYCLES register, and the workload run of the testbench prints it as
-  ``FIGURE decode_cycles N`` (the worst frame of the run).
-- Lanes: ``LANES = 64`` is built. 32 lanes fit the memories with a
-  half-row select and carry a budget of 1,200 cycles. 128 lanes would need
-  a 1,024-bit read and a 512-bit write in the same cycle from four
-  single-port macros, so they cannot run at full rate with the planned
-  memories, and we do not offer them.
-- Why 64 stays. The first syntheses give 46,014 cells in the partition and
-  12,999 in the top, about 59,000 in all. Of the partition's units only
-  the f/g array, the row registers and the held row pair shrink with the
-  lane count, so 32 lanes would save about 8,000 cells (about 51,000 in
-  all, nearer the estimate). It would also double the wide steps from 306
-  to about 612 cycles, about 1,070 cycles a frame, which misses the
-  specification's limit of 850 cycles on the workload figure. 64 is
-  therefore the only lane count that meets that limit with these macros,
-  and the planned size is corrected instead (see Floorplan). About 11,000
-  of the partition's cells are inverters behind flops, because the only
-  flops with a scan twin have an inverted output alone.
+  decodes in at most 1,200 ``clk_dec`` cycles, the requirements' budget
+  for 32 lanes, so 1,024 bits take at most 1,221 ns, about 0.84 Gb/s.
+  The count runs from the cycle the core decode starts to the cycle the
+  frame's last output bit is written to the decoded-bit buffer. The
+  block shows the last frame's count in the DEC_CYCLES register, and the
+  workload run of the testbench prints it as ``FIGURE decode_cycles N``
+  (the worst frame of the run).
+- Lanes: ``LANES = 32`` is built, with 16 f/g elements (section Lane
+  count). The requirements accept 32 to 128 lanes after trial synthesis,
+  with a budget of 1,200 cycles at 32 lanes, 850 at 64 and 650 at 128.
+  128 lanes would need a 1,024-bit read and a 512-bit write in the same
+  cycle from four single-port macros, so they cannot run at full rate
+  with the planned memories, and we do not offer them.
+
+Lane count
+~~~~~~~~~~
+
+The block was first built at 64 lanes. Its first syntheses gave 59,152
+cells (46,126 in the partition and 13,026 at the top), well above the
+estimate of about 48,000. We therefore planned 32 lanes, to be built if
+two checks held:
+
+- The 32-lane cycle model, which counts every f/g step by its child size,
+  gives at most 1,170 cycles for the throughput code, 30 below the
+  budget, before the RTL changes (finding L1).
+- A trial synthesis at 32 lanes comes nearer the estimate of 48,000 cells
+  than the 64-lane count of 59,152 (finding L2).
+
+=================================  ========  ========
+figure                             64 lanes  32 lanes
+=================================  ========  ========
+cycle budget of the requirements   850       1,200
+synthesis, partition cells         46,132    42,162
+synthesis, top cells               13,032    13,399
+synthesis, all cells               59,164    55,561
+=================================  ========  ========
+
+The two syntheses are of commits 1bfcf03 (64 lanes) and d202046
+(32 lanes) at the same settings. The cycle model
+(``model/cycle_model.py`` on ``tests/cases/rate_half_2048.nodes``) gives
+1,096 cycles at 32 lanes, and the core testbench and the workload run
+measure the same within one cycle (section Pipeline and cycle budget).
+
+Both checks hold, so the block is built at ``LANES = 32``, and sign-off
+holds the workload figure to the specification's 1,200 cycles (goal
+``bench_decode_cycles``). The partition loses 3,970 cells. Only the f/g
+array and the core's channel input register halve, while the macro read
+registers and the held rows stay whole rows and a row register gathers
+the two halves of each result row. The top gains 367 cells with the
+half-row select beside the channel macros. The block stays above the
+estimate, and the planned size is corrected (see Floorplan). In the first
+syntheses about 11,000 of the partition's cells were inverters behind
+flops, because the only flops with a scan twin have an inverted output
+alone.
 
 Units
 -----
@@ -117,7 +149,7 @@ unit                   level  rail     clock    job
 ``pdec_loader``        top    VDD      clk_dec  LLR beats to 32-LLR rows, written to the slot of the
                                                 load command
 ``pdec_chan_mem``      top    VDD      clk_dec  channel macros A and B, core reads before loader
-                                                writes
+                                                writes, half-row select for the core
 ``pdec_cfg_mem``       top    VDD      clk_dec  schedule and bit-type macros, sequencer reads and
                                                 window accesses
 ``pdec_gather``        top    VDD      clk_dec  output bits of each decided node into 64-bit words,
@@ -126,14 +158,15 @@ unit                   level  rail     clock    job
                                                 ``dec_*`` stream
 ``pdec_power_seq``     top    VDD      clk_dec  sleep and wake sequence, isolation register, core
                                                 clock gate, core reset
-``pdec_clamp_bank``    top    VDD      none     one AND2 clamp to 0 for each core output bit
+``pdec_clamp_bank``    top    VDD      none     one AND2 clamp to 0 for each of the 172 core
+                                                output bits
 ``pdec_reset_sync``    top    VDD      both     reset synchronisers, clk_dec release stretched
 ``pdec_seq``           core   VDD_DEC  clk_dec  schedule walk, bit types, ``pc`` of each node
 ``pdec_issue``         core   VDD_DEC  clk_dec  node visits to f/g row operations, node starts and
                                                 combines
-``pdec_fg_array``      core   VDD_DEC  clk_dec  32 f/g elements, 64 LLRs in and 32 out a cycle
-``pdec_llr_regs``      core   VDD_DEC  clk_dec  operand selection, stage flops of 64 LLRs or less,
-                                                step output register
+``pdec_fg_array``      core   VDD_DEC  clk_dec  16 f/g elements, 32 LLRs in and 16 out a cycle
+``pdec_llr_regs``      core   VDD_DEC  clk_dec  operand and half-row selection, stage flops of 64
+                                                LLRs or less, row register of two halves
 ``pdec_llr_mem``       core   VDD_DEC  clk_dec  four internal-LLR macros as pairs P0 and P1
 ``pdec_node_unit``     core   VDD_DEC  clk_dec  special-node decoders up to 64 bits, ``pc`` folded in
 ``pdec_psum``          core   VDD_DEC  clk_dec  partial sums in two 1R1W macros, combine network,
@@ -150,7 +183,9 @@ Memories
 --------
 
 The block has eleven macros. None has a write mask, so every write is a
-whole row, and every macro output is registered before any logic.
+whole row. Every macro output is registered before any logic, except that
+the half-row select of the channel macros, a two-input multiplexer in the
+top, lies in front of the core's channel register.
 
 ==============  ===================  =====  =====  ===========================================
 memory          macro                count  level  organisation
@@ -240,7 +275,7 @@ fails and is retransmitted, and the extended decode (2N = 2,048, slot 0)
 starts with the root f step on pairs (i, i + 1,024).
 
 ==================  ==============  =======  =====  ===  =====
-read cycle          positions q     q[10:5]  macro  row  lanes
+row read            positions q     q[10:5]  macro  row  lanes
 ==================  ==============  =======  =====  ===  =====
 1, first operand    0 to 31         000000   A      0    0-31
 1, second operand   1,024 to 1,055  100000   B      16   0-31
@@ -248,7 +283,8 @@ read cycle          positions q     q[10:5]  macro  row  lanes
 2, second operand   1,056 to 1,087  100001   A      16   0-31
 ==================  ==============  =======  =====  ===  =====
 
-In cycle 2, B holds the first operands, so the array swaps them. The
+Each row read takes two cycles, lanes 0-15 and then 16-31. In row read 2,
+B holds the first operands, so the array swaps them. The
 select that the first plan used (bit 9 XOR bit 8 of the position) puts
 0 and 1,024 both in A, and so every other root pair of the extended
 decode: the root steps would need two rows of one macro a cycle. The
@@ -259,8 +295,9 @@ Rules the memories impose
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Pairs P0 and P1. Stage s of the internal LLRs lives in pair s mod 2.
-  The f/g array reads one row of one pair (both macros, 64 LLRs) while it
-  writes one macro of the other pair (32 LLRs), so a step never reads and
+  The f/g array reads one row of one pair (both macros, 64 LLRs), works
+  on it in two cycles of 16 operand pairs, and writes whole rows of
+  32 LLRs into one macro of the other pair, so a step never reads and
   writes the same single-port macro in one cycle. Stages of 64 LLRs or
   less are kept in flops beside the array, not in the macros.
 - Core reads win. The loader (writes) and the core (root reads) share the
@@ -283,7 +320,7 @@ Rules the memories impose
   response. Each HARQ event therefore reloads both (up to 512 words). A
   window write takes about 7 hclk cycles through the command channel, so
   the reload takes about 9 us, which is done while VDD_DEC is off
-  (finding R15).
+  (findings R15 and L4).
 - Decoded-bit buffer. It holds two frames, one a half. A decode reserves
   a free half when it is launched, and the half is freed in the cycle after
   its last beat is taken on the ``dec_*`` stream. A START that finds no
@@ -303,23 +340,33 @@ The decode time has three terms, each counted from the node list of the
 throughput code (plain, N = 2,048, K = 1,024, PW construction, 103
 schedule words):
 
-- Wide f/g steps, whose child has 64 LLRs or more, take child / 32
-  cycles. A full tree down to 128 needs 320 (64 at each of the five
-  stages from 2,048 to 128). Rate-0 subtrees skip some, which leaves 306.
+- Wide f/g steps, whose child has 64 LLRs or more, take child / 16
+  cycles. A full tree down to 128 needs 640 (128 at each of the five
+  stages from 2,048 to 128). Rate-0 subtrees skip some, which leaves 612.
 - Narrow f/g steps, whose child has fewer than 64 LLRs, take one cycle
-  each, about 140 of them.
+  for a child of 16 LLRs or fewer and two for a child of 32. The 139
+  narrow steps take 169 cycles.
 - Node visits, about 100, each cost the node start, the node unit's
   latency and the first g-step after it.
 
-A naive pipeline, with a macro round trip on every step and about
-7 cycles a visit, needs 950 to 1,200 cycles (finding R1). The pipeline
-therefore removes the waits:
+A naive pipeline at 64 lanes, with a macro round trip on every step and
+about 7 cycles a visit, needs 950 to 1,200 cycles (finding R1). The
+pipeline therefore removes the waits:
 
+- A row operation of a step at stage 6 or above (a parent of 64 LLRs or
+  more) is issued as two tokens, one for each half row of 16 operand
+  pairs. The macro row pair is read once, for the first half, and the read
+  register holds it for the second, so the second half follows the first
+  at once. Results gather in a 256-bit row register and are written as
+  whole macro rows with the second half.
 - Every stage of 64 LLRs or less lives in flops beside the array. The f/g
   output feeds the array's operands and the node unit directly, so a
-  narrow step costs one cycle and never touches a macro.
+  narrow step costs one cycle for every 16 results and never touches a
+  macro.
 - A wide f-step starts on the row pair that the step before it kept in
-  registers, so it never waits for its parent to be written.
+  registers, filled half by half, so it never waits for its parent to be
+  written. The held pair is written back in the second half of the
+  step's second row, a cycle in which no token reads the pair.
 - The node unit has a fixed latency of 3 cycles (``NODE_LATENCY``), which
   covers the 64-input REP and SPC reductions. The decided codeword goes
   straight into the combine network, so it reaches the lanes of the next
@@ -333,27 +380,30 @@ therefore removes the waits:
 
 The cycle model counts the pipeline with the same token rules as the RTL:
 
-=============================================  ==========
-term                                           cycles
-=============================================  ==========
-wide f/g steps                                 306
-narrow f/g steps                               139
-node visits (102), start, drain and output     316
-total (cycle model)                            761
-workload run, worst frame                      762
-budget                                         850
-=============================================  ==========
+=============================================  ========  ========
+term                                           32 lanes  64 lanes
+=============================================  ========  ========
+wide f/g steps                                 612       306
+narrow f/g steps                               169       139
+node visits (102), start, drain and output     315       316
+total (cycle model)                            1,096     761
+core testbench                                 1,096     761
+workload run, worst frame                      1,097     762
+budget                                         1,200     850
+=============================================  ========  ========
 
-The throughput code decodes in 761 cycles, 89 cycles (10.5%) below the
-budget, and the core's own testbench measures the same 761. The node term
-is about three cycles a visit, plus 8 cycles from the decode start to the
-first token and 5 from the last decision into the decoded-bit buffer. The
-block's figure is the worst frame of the workload run, read from
-DEC_CYCLES, and sign-off holds it to 850. The workload run (back-to-back
-random rate-1/2 frames of 2,048, simulated in Verilator with seed 1) reads
-762 cycles, one more than the model. If a later change takes the count
-close to 850, the microarchitecture changes first (two f-levels a cycle
-below 16, larger REP and SPC nodes), not the target.
+The throughput code decodes in 1,096 cycles, 104 cycles (8.7%) below the
+budget, and the core's own testbench measures the same 1,096. The node
+term is about three cycles a visit, plus 8 cycles from the decode start
+to the first token and 5 from the last decision into the decoded-bit
+buffer. The block's figure is the worst frame of the workload run, read
+from DEC_CYCLES, and sign-off holds it to 1,200. The workload run
+(back-to-back random rate-1/2 frames of 2,048) reads 1,097 cycles, one
+more than the model, about 0.92 Gb/s. The 64-lane column comes from
+``model/cycle_model.py --lanes 64`` and the runs of the 64-lane RTL. If a
+later change takes the count close to 1,200, the microarchitecture
+changes first (two f-levels a cycle below 16, larger REP and SPC nodes),
+not the target.
 
 Clocks, resets and modes
 ------------------------
@@ -603,12 +653,13 @@ each 64x256, and nothing for the others, which Liberty already puts above
 Floorplan
 ---------
 
-The core area of the die is a 1.4:1 rectangle of 235.6 x 168.2 um, in
+The core area of the die is a 1.4:1 rectangle of 232.8 x 166.32 um, in
 which the standard cells and macros of both levels fill 52% of the area.
-The outline was first derived from the syntheses (about 228 x 163 um,
-below) and then from the placed cell areas, which had grown with scan,
-taps and repair. It is frozen at RTL freeze, as a goal on the core area in the
-top's sign-off configuration.
+This is the first cut at 32 lanes, sized from the 32-lane syntheses and
+the growth from synthesis to routing that the 64-lane layouts showed
+(below). The outline is fixed at RTL freeze from the areas measured on
+the 32-lane layouts, as a goal on the core area in the top's sign-off
+configuration. At 64 lanes it was 235.6 x 168.2 um.
 
 ::
 
@@ -618,7 +669,7 @@ top's sign-off configuration.
    |(pins east) +------------------------------------------------+        |
    |            | L0 (pins E)        [psum rf0]       R0 (pins W) | gather |
    | channel A  |                                                | CRC    |
-   | (pins east)|=> 512-bit      f/g array, node units,          | [buf]  |
+   | (pins east)|=> 256-bit      f/g array, node units,          | [buf]  |
    | loader     |   channel      sequencer, partial sums         |        |
    | channel B  |   bus                                          | dec_*  |
    | (pins east)| L1 (pins E)        [psum rf1]       R1 (pins W) | (east) |
@@ -650,37 +701,28 @@ all macros             11                                  10,868.2
 
 The plan assumed about 48,000 cells of about 0.17 um2 each, about
 8,300 um2, which gave (8,300 + 10,868) / 0.52 = 36,862 um2 and a die of
-about 227 x 162 um. The first synthesis of each level gives the real
-figures:
+about 227 x 162 um. The 32-lane syntheses have more cells than that
+(55,561) but less area (7,424 um2), because the cells average 0.134 um2.
+The planned size is therefore corrected to about 56,000 cells. Layout
+then adds scan flops, taps and repair buffers. At 64 lanes the routed
+cells with taps came to 1.20 times the synthesized area in the partition
+and 1.41 times at the top, and the first cut takes the same factors:
 
-=======================================  ========  ==========
-part                                     cells     area (um2)
-=======================================  ========  ==========
-partition, logic                         43,378    5,906
-partition, scan (0.073 um2 on 8,138)               594
-partition, taps (about 1%)                         61
-top, logic                               12,714    1,717
-top, scan (0.073 um2 on 2,676) and taps            218
-macros                                   11        10,868
-sum                                      56,103    19,364
-=======================================  ========  ==========
+===========  ========  ===============  ==================
+part         cells     synthesis (um2)  after layout (um2)
+===========  ========  ===============  ==================
+partition    42,162    5,748            6,910 (x 1.20)
+top          13,399    1,676            2,360 (x 1.41)
+macros       11        10,868           10,868
+sum                                     20,138
+===========  ========  ===============  ==================
 
-- die area at 52%: 19,364 / 0.52 = 37,238 um2,
-- width at 1.4:1: sqrt(1.4 x 37,238) = 228.3 um, height 228.3 / 1.4 =
-  163.1 um.
+- die area at 52%: 20,138 / 0.52 = 38,727 um2,
+- width at 1.4:1: sqrt(1.4 x 38,727) = 232.8 um, height 232.8 / 1.4 =
+  166.3 um, 166.32 um in whole rows.
 
-The planned size is therefore corrected to about 56,000 cells. The cell
-area, which sets the outline, is within 3% of the plan, because the
-partition's cells average 0.136 um2. Each 1,000 um2 of cells more would
-move the die by about 6 x 4 um.
-
-At the last placements before routing the partition held 50,068 cells of
-7,267 um2 with 2,714 taps of 79 um2, and the top 16,572 cells of
-2,272 um2 with 4,566 taps of 133 um2. With the macros that is
-20,619 um2, so the core needs 20,619 / 0.52 = 39,653 um2:
-
-- width at 1.4:1: sqrt(1.4 x 39,653) = 235.6 um, height 235.6 / 1.4 =
-  168.3 um, 168.2 um in whole rows.
+Each 1,000 um2 of cells more would move the die by about 6 x 4 um. The
+floorplan check measures the utilization on the placed layouts.
 
 Bands and partition
 ~~~~~~~~~~~~~~~~~~~
@@ -688,28 +730,29 @@ Bands and partition
 ==================  ===============  ==========================================
 region              size (um)        contents
 ==================  ===============  ==========================================
-west band           45 x 168         schedule and bit-type macros side by side
+west band           45 x 166         schedule and bit-type macros side by side
                                      (16.7 x 42), channel A and B
                                      (33.25 x 46.8 each), loader, ``llr_*``
-north band          18.6 tall        AHB slave, registers, crossings, power
+north band          16.7 tall        AHB slave, registers, crossings, power
                                      sequencer
-east band           23.4 x 168       gather unit, CRC, decoded-bit buffer
+east band           27.6 x 166       gather unit, CRC, decoded-bit buffer
                                      (16.72 x 21.6), output queue, ``dec_*``
 south channel       7 tall           clock root, core clock gate, east-west
                                      routes
-partition           165.0 x 140.4    everything on VDD_DEC
+partition           158.0 x 140.4    everything on VDD_DEC
 ==================  ===============  ==========================================
 
 - The west band's macros stand from north to south, all mirrored so their
   pins face east, towards the partition: 42 + 46.8 + 46.8 = 135.6 um of
-  macros in 163 um. The 42 um tall 256x32 macros never fit a north band
+  macros in 166.3 um. The 42 um tall 256x32 macros never fit a north band
   (finding R5). 42 um of width holds a 33.25 um macro with its 1 um halo,
   a 3 um band for hold buffers in front of its pins and the loader.
 - The east band holds the decoded-bit buffer with its halo and pin band.
-- The partition fills what the bands leave, 165.0 x 140.4 um. Its
-  contents fill 60.8% of its own core, and the top's bands about 40% of
-  theirs. The sum is the 52% of the die, which scripts/check_floorplan.py
-  measures flat on the placed databases of both levels.
+- The partition fills what the bands leave, 158.0 x 140.4 um. Its
+  expected contents, 13,603 um2 with its six macros, fill about 61% of
+  its own core, and the top's bands about 40% of theirs. The sum is the
+  52% of the die, which scripts/check_floorplan.py measures flat on the
+  placed databases of both levels.
 - Inside the partition, the four internal-LLR macros sit in its corners,
   pair P0 across the north and P1 across the south, with the left macros'
   pins facing east and the right macros' pins facing west. The two
@@ -723,23 +766,28 @@ partition           165.0 x 140.4    everything on VDD_DEC
 Partition pin budget
 ~~~~~~~~~~~~~~~~~~~~
 
-The partition's west edge carries the channel read port: ``chan_data``
-(512 bits), the two 6-bit row addresses and ``chan_rd``, 525 pins (finding
-R6 counts 526). West-edge pins go on the horizontal layers M4 (48 nm
-pitch) and M6 (64 nm pitch), and the west macros block M1 to M4 only.
+The partition has 512 signal pins. Its west edge carries the channel
+read port: ``chan_data`` (256 bits, 16 LLRs of each channel macro), the
+two 6-bit row addresses, ``chan_rd`` and ``chan_half``, 270 pins.
+West-edge pins go on the horizontal layers M4 (48 nm pitch) and M6
+(64 nm pitch), and the west macros block M1 to M4 only.
 
 In the plan the partition was 120 um tall, and its two west macros
 (46.8 um each) left a 26.4 um gap. At two tracks apart the gap holds
 26.4 / 0.096 = 275 pins on M4 and 26.4 / 0.128 = 206 on M6, about 480,
-too few for 525 (finding R6). The bus therefore enters along the whole
-west edge on M6, over the west macros, with M4 pins in the gap, and its
-routes cross the macros on M5 to M7 to the central band.
+too few for the 525 pins of the 64-lane bus (finding R6). The bus
+therefore entered along the whole west edge on M6, over the west macros,
+with M4 pins in the gap, and its routes cross the macros on M5 to M7 to
+the central band. The 32-lane bus needs about as many pins as 26 um of M4
+holds at two tracks apart, about 270, so M4 alone leaves it no margin
+(finding L3).
 
-With the corrected partition (rows about 142.8 um tall) the gap is
-49.2 um and holds about 890 pins by itself. We keep the whole-edge
-placement: it puts macro A's 256 bits on the north half and macro B's on
-the south half, in line with the channel macros in the west band, and
-uses less than half of the 1,115 M6 slots and 512 M4 slots of the edge.
+We keep the whole-edge placement. The partition is 140.4 um tall, and
+its west internal-LLR macros leave a 46.8 um gap. Macro A's 128 bits
+enter the north half and macro B's the south half, in line with the
+channel macros in the west band, on M6 over the west macros and on M4 in
+the gap. The row requests and ``chan_half`` sit on M6 in the middle. The
+bus uses a small part of the 1,096 M6 slots and 487 M4 slots of the edge.
 Decided bits (``node_*``) leave the east edge, the sequencer's memory port
 (``sched_*``, ``btype_*``) and the control pins the north edge, and the
 clock, scan and test pins the south edge, next to the core clock gate.
@@ -839,7 +887,7 @@ with 5% OCV, and hold is also checked at FF.
      - M1 to M7 signals, M8 and M9 power
      - sign-off routing, scripts/check_floorplan.py
    * - decode cycles
-     - at most 850 for the throughput code, workload run
+     - at most 1,200 for the throughput code (32 lanes), workload run
      - sign-off goal ``bench_decode_cycles``
 
 The first synthesis of the partition has 1.3% SLVT cells.
