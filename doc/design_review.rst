@@ -6,7 +6,8 @@ by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundary and the corners, the clock
 and power plans, and the design's own hazards. Findings R1 to R15 come
 from the first review. S1 to S5 are the cases of a second review of the
-plan. L1 to L4 come from the review of the change from 64 to 32 lanes.
+plan. A1 and A2 were found in the design after the reviews. L1 to L4 come
+from the review of the change from 64 to 32 lanes.
 Every fix is now part of the specification. A covering test or run
 that does not exist yet is marked "not yet written", and a check that
 exists but has not been run on the design yet is marked "not yet run".
@@ -117,8 +118,8 @@ results are of the 64-lane block. No 32-lane layout is recorded yet.
      - Asleep with VDD_DEC off, a ``rst_dec_n`` pulse makes a sequencer
        that resets awake open the clamps on a dead rail.
      - serious
-     - Reset state asleep, acknowledge follows the request level, wake on
-       the level.
+     - Reset state asleep, a high request sets the acknowledge and the
+       reset alone never clears it (A2), wake on the level.
      - tb/pdec_tb.sv runs +test=reset_dec, +test=power and +test=models
        (reset and request close together), make check-poweroff on the RTL,
        synthesized and routed netlists (pass, runs/checks.rst)
@@ -197,9 +198,8 @@ results are of the 64-lane block. No 32-lane layout is recorded yet.
        at once, then the waking state drives it high, a one-cycle pulse.
      - serious
      - While asleep a high request sets the acknowledge and a low one never
-       clears it. Only the end of wake clears it. After a ``rst_dec_n`` in
-       mid-wake it can still fall early, and firmware waits for the awake
-       state.
+       clears it. Only the end of wake clears it, and a ``rst_dec_n`` in
+       mid-wake no longer clears it early (A2).
      - tb/pdec_tb.sv runs +test=power and +test=models (START as the
        acknowledge falls), model/murphi/pdec_messages.m and
        pdec_pipeline.m
@@ -227,6 +227,24 @@ results are of the 64-lane block. No 32-lane layout is recorded yet.
      - tests/unit/core run of rate_half_2048 (1,096 cycles, bit-exact;
        761 at 64 lanes), tb/pdec_tb.sv run +test=workload (1,097 cycles;
        762 at 64 lanes)
+   * - A2
+     - ``pwr_sleep_ack`` falls before the block is awake after a
+       ``rst_dec_n`` in a wake
+     - Asleep, the modem drops the request and the wake starts. A
+       ``rst_dec_n`` pulse in the wake, before the clamps open, reloads the
+       acknowledge from the low request. ``pwr_sleep_ack`` falls with the
+       clamps set and the core in reset, and only then does the wake run
+       again.
+     - serious
+     - A clk_dec reset alone never clears the acknowledge, and a high
+       request sets it, so only the end of a whole wake clears it.
+       ``hresetn`` alone does not reach the sequencer. A reset of both
+       domains loads the acknowledge from the request, as at power-up. An
+       assertion in the sequencer checks that the acknowledge falls only
+       with the clamps open and the core reset released.
+     - the wake-reset run of the top testbench, tb/pdec_tb.sv run
+       +test=wake_reset (not yet written); model/murphi/pdec_messages.m
+       and pdec_pipeline.m (counterexample M10)
    * - L1
      - 32-lane cycle estimate keeps the narrow steps at their 64-lane cost
      - The estimate of 1,070 cycles (2 x 306 + 455) doubles only the wide

@@ -229,8 +229,10 @@ any time and does the following.
        ``dec_valid`` are low from edge 4 after the pin falls to edge 12 after it rises, and a ``dec_*``
        beat on offer is withdrawn. A command that is in the hclk-to-clk_dec channel when the reset
        arrives is dropped (a window write may or may not have been written).
-       The contents of the channel, schedule and bit-type memories are kept. ``pwr_sleep_ack`` follows
-       the synchronised request while the domain is in reset. The hclk side sets ``IRQ_STATUS.DEC_RESET``,
+       The contents of the channel, schedule and bit-type memories are kept. The reset never clears the
+       acknowledge: ``pwr_sleep_ack`` stays high if it was high, rises if the request is high, and
+       otherwise stays low. A wake cut short by the reset runs again in full after it, and
+       ``pwr_sleep_ack`` falls only at the end of that wake. The hclk side sets ``IRQ_STATUS.DEC_RESET``,
        shows ``STATUS.DEC_RESET`` = 1 and answers commands and window accesses with ERROR while it sees
        the clk_dec domain in reset.
    * - ``hresetn`` alone
@@ -241,9 +243,13 @@ any time and does the following.
        clk_dec: its held address, data and request are not reset. One whose data phase is still in its
        wait states when the internal reset takes effect is dropped. Decodes, loads, the two streams,
        slot holding and the power sequence carry on untouched. ``pwr_sleep_ack`` and
-       the capture of ``pwr_sleep_req`` are not reset and keep following their inputs.
+       the capture of ``pwr_sleep_req`` are not reset and keep following their inputs, so the
+       acknowledge changes only as the sequence does.
    * - both
-     - Everything above, and the command channel is cleared: a command in it is dropped.
+     - Everything above, and the command channel is cleared: a command in it is dropped. The acknowledge
+       is loaded from the synchronised request, as at power-up, for as long as the clk_dec domain is in
+       reset and sees ``hresetn`` low. With the request low, ``pwr_sleep_ack`` is then low while the block
+       wakes.
 
 No port takes a transfer while the logic behind it is in reset:
 
@@ -258,7 +264,8 @@ No port takes a transfer while the logic behind it is in reset:
 - Commands and window accesses get ERROR while ``STATUS.DEC_RESET`` is 1. That bit falls two or three
   ``hclk`` cycles after the internal clk_dec reset ends, at most about 19 ns after ``rst_dec_n`` is
   sampled high.
-- The power handshake is level based and its flip-flops are never reset, so it needs no port reset.
+- The power handshake is level based. Its hclk flip-flops are never reset and a reset of one domain alone
+  never clears the acknowledge, so it needs no port reset.
 
 Register map
 ------------
@@ -808,12 +815,39 @@ Wake, from ASLEEP with the request seen low (the level, not an edge):
 
 While ASLEEP, a high request sets the acknowledge and a low one never clears
 it; only the end of a wake clears it. A request that rises during a wake is
-served after the wake has finished. The power state resets to ASLEEP with the
-acknowledge taken from the synchronised request, so a clk_dec reset never
-opens the clamps on a dead rail, and a request that is low at the reset
-starts a wake by itself. After a clk_dec reset in the middle of a wake,
-``pwr_sleep_ack`` can fall before the block is AWAKE; firmware therefore
-waits for STATUS.POWER = 0 after any clk_dec reset before a START.
+served after the wake has finished. The power state resets to ASLEEP, so a
+clk_dec reset never opens the clamps on a dead rail, and a request that is
+low at the reset starts a wake by itself. The reset never clears the
+acknowledge and never raises it without a high request.
+
+Wake with ``rst_dec_n``, counting the first ``clk_dec`` edge that samples the
+pin low as edge 1:
+
+1. From edge 1 the core is held in reset by the pin.
+2. At edge 3 the sequencer takes its reset state with the rest of the
+   clk_dec logic: power state ASLEEP, clamps set, core clock stopped. The
+   acknowledge keeps its value, which is high unless the wake itself
+   followed a reset that found it low.
+3. When the internal reset ends, the sequencer is ASLEEP, sees the request
+   low and runs the wake above from step 1.
+4. The acknowledge is cleared as that wake ends, and ``pwr_sleep_ack``
+   falls 3 to 4 ``hclk`` cycles later.
+
+If edge 1 is the edge that ends the wake or the one before it, the
+sequencer clears the acknowledge before its reset arrives. The same holds
+for a reset that arrives while the fall is still crossing to hclk. ``pwr_sleep_ack``
+then falls while the core is held in reset, and the block goes through the
+reset as an awake block does: the acknowledge stays low while it wakes
+again, and STATUS.DEC_RESET shows the reset.
+
+``hresetn`` alone during a wake does not reach the sequencer, and
+``pwr_sleep_ack`` falls at the end of the wake as without it. When both
+domains are in reset together, the acknowledge is loaded from the
+synchronised request as at power-up, so with the request low
+``pwr_sleep_ack`` falls about 3 to 4 ``hclk`` cycles after the clk_dec
+domain sees ``hresetn`` low, before the block is awake. The power
+controller must treat a reset of both domains as a new start of the
+handshake.
 
 While the core is asleep the loader, the output stream, the windows and the
 channel, schedule and bit-type memories keep working and keep their contents.
@@ -888,6 +922,13 @@ Conflicts
      - the read completes in clk_dec and its data is discarded
    * - ``rst_dec_n`` during a command
      - the command is dropped
+   * - ``rst_dec_n`` during a wake
+     - the wake starts again after the reset; ``pwr_sleep_ack`` stays high until that wake ends
+   * - ``hresetn`` during a wake
+     - the wake carries on; ``pwr_sleep_ack`` falls at its end
+   * - ``rst_dec_n`` and ``hresetn`` together during a wake
+     - the acknowledge takes the request, as at power-up; with the request low ``pwr_sleep_ack`` falls
+       before the block is awake
    * - ``llr_valid`` with no load command
      - ``llr_ready`` stays low
    * - ``dec_ready`` high with nothing to send

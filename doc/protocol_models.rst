@@ -40,7 +40,7 @@ interleaving:
 - the power sequencer (AWAKE, SLEEPING, ASLEEP, two wake steps), the
   request and acknowledge crossings, the modem's four-phase handshake and
   the rail;
-- ``rst_dec_n`` alone and ``hresetn`` alone at any point.
+- ``rst_dec_n`` alone, ``hresetn`` alone and both together at any point.
 
 A message that its receiver does not expect in its state is an explicit
 error rule (a fourth load command, a window write reaching clk_dec during a
@@ -58,8 +58,10 @@ It checks:
   decode, no decode overwrites a frame not yet sent;
 - order: frames leave in decode order;
 - power: clamps set and core in reset whenever the rail is off, the
-  acknowledge high only with the clamps set, and the acknowledge low outside
-  AWAKE only after a clk_dec reset;
+  acknowledge high only with the clamps set, the acknowledge cleared only
+  with the clamps open and the core out of reset (a reset of both domains,
+  which loads it from the request, excepted), and the acknowledge low
+  outside a wake or sleep only after a reset that found it low;
 - deadlock: from every state, once firmware and the modem stop asking (they
   may still start a loaded codeword), the block must reach a settled state
   with no command, codeword, decode or frame left and the core awake. The
@@ -91,7 +93,8 @@ registered state of the cycle before:
   then AWAKE and the acknowledge cleared), with the request and acknowledge
   each arriving 2 or 3 cycles after they change.
 
-It makes the same checks. Deadlock is checked with stuttering detection,
+It makes the same checks, and stops with an error where a clk_dec reset
+clears the acknowledge. Deadlock is checked with stuttering detection,
 because a clock edge is always possible: a state where firmware and the
 modem have gone quiet, that is not settled and whose every move leads back
 to itself is reported.
@@ -106,7 +109,11 @@ The messages model:
   announces at most two codewords ahead of the stream);
 - beats within a codeword or frame, DEC_CFG checks, schedule errors, window
   reads, IRQ flags and the length of the internal resets (a reset is one
-  event);
+  event, and a reset of both domains is one event in which they overlap);
+- the two cycles by which the core's reset follows the ``rst_dec_n`` pin
+  ahead of the sequencer, and the crossing of the acknowledge's fall to
+  hclk. The rule on the acknowledge is therefore checked where it is set
+  and cleared, in the sequencer, as the RTL's assertion checks it;
 - the hclk reset beyond what it does to the protocol (the status view becomes
   stale, the command in the channel is kept);
 - firmware that writes a retransmission without seeing the hold (the model's
@@ -127,7 +134,8 @@ The pipeline model:
 Results
 -------
 
-Runs with 4 threads on the build machine, rules as listed below.
+Runs with 4 threads on the build machine, rules as listed below. The times
+were taken with the machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +148,13 @@ Runs with 4 threads on the build machine, rules as listed below.
      - result
    * - pdec_messages
      - 28,515,048
-     - 164,871,804
-     - 148 s
+     - 179,129,328
+     - 204 s
      - no error
    * - pdec_pipeline
-     - 2,872,060
-     - 41,229,080
-     - 45 s
+     - 2,871,994
+     - 41,228,114
+     - 52 s
      - no error
 
 ``make model`` fails when ``rumur`` is missing, when a model does not
@@ -199,7 +207,7 @@ it says otherwise. The specification must state each one.
      - hresetn during SLEEPING makes clk_dec see the request fall before the acknowledge rose (M7).
        rst_dec_n while asleep starts a wake and releases the core reset on a dead rail (C3).
    * - P8
-     - The acknowledge resets to the synchronised request, not to 1.
+     - A clk_dec reset raises the acknowledge only with a high synchronised request, never by itself.
      - rst_dec_n while awake raises the acknowledge with the request low. A modem that has just
        raised its request takes it as permission and removes the rail while the core wakes (M8).
    * - P9
@@ -209,6 +217,11 @@ it says otherwise. The specification must state each one.
    * - P10
      - The core's channel read wins over the loader's row write, which waits in the two-row buffer.
      - Two accesses to one single-port macro in one cycle (C5).
+   * - P11
+     - A clk_dec reset alone never clears the acknowledge; only the end of a wake does. A reset of both
+       domains loads it from the request, as at power-up.
+     - ``pwr_sleep_ack`` falls with the clamps set and the core in reset, before any wake has run, so the
+       modem takes the block as awake (M10, C6).
 
 Checked and not forced:
 
@@ -283,6 +296,14 @@ directed testbench run.
      - Asleep, request dropped. The acknowledge falls as the core clock starts, with the clamps set.
      - ``wake_ack_order``: assert that ``pwr_sleep_ack`` falls only after STATUS.POWER reads AWAKE,
        and that a START written at the fall is accepted.
+   * - M10
+     - A reset while waking with the request high leaves the block asleep with the acknowledge high. The
+       modem drops the request, and as the low request reaches clk_dec, rst_dec_n reloads the
+       acknowledge from it. It falls with the clamps set and the core in reset. A reset at a later
+       cycle of the wake, before the clamps open, does the same.
+     - ``wake_reset``, the wake-reset run of the top testbench (not yet written): ``rst_dec_n`` and
+       ``hresetn``, alone and together, at each cycle of a wake. Check that ``pwr_sleep_ack`` falls only
+       after a whole wake, except after a reset of both domains.
    * - C1
      - Cycle 1 LOAD slot 0, cycle 4 LOAD slot 0, cycle 7 START slot 1, then quiet: the second load
        waits on slot 0 for ever.
@@ -303,3 +324,7 @@ directed testbench run.
      - The loader writes a row in the cycle the decode reads the root row of the same macro.
      - ``core_read_priority``: stream into slot 1 while slot 0 decodes. Assert one access per macro
        per cycle and that ``llr_ready`` falls when the row buffer is full.
+   * - C6
+     - Cycles 1 to 9: request, sleep and acknowledge. The request drops after cycle 9 and reaches clk_dec
+       at cycle 11; rst_dec_n then clears the acknowledge while asleep.
+     - Covered by ``wake_reset``.

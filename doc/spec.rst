@@ -455,9 +455,16 @@ rules below are the ones the plan rests on:
   inputs through a reset of either domain, so a reset never starts a wake
   on a dead rail (second review case S1).
 - The power sequencer resets to asleep: clamps set, core in reset, core
-  clock stopped, with its acknowledge taken from the synchronised request.
-  A reset while asleep with the request high therefore keeps the core
-  asleep and the acknowledge high (finding R10).
+  clock stopped. ``rst_dec_n`` alone never clears its acknowledge, and a
+  high request sets it. A reset while asleep therefore keeps the core
+  asleep and the acknowledge high (finding R10), and a reset during a wake
+  keeps ``pwr_sleep_ack`` high until the wake that follows the reset has
+  ended (finding A2). A reset while awake with the request low leaves the
+  acknowledge low.
+- ``hresetn`` alone does not reach the power sequencer, so the sequence
+  and the acknowledge carry on as if it had not happened. Only a reset of
+  both domains together, as at power-up, loads the acknowledge from the
+  synchronised request.
 - ``hresetn`` alone never corrupts a command or window write already
   accepted. The command channel's held address, data and request have no
   reset, and clk_dec completes the transfer (finding R9). START copies
@@ -549,11 +556,19 @@ Rules of the handshake:
 - A START while sleeping, asleep or waking is refused with an error flag.
   A START accepted before the request stays pending and is launched after
   the wake.
-- A ``rst_dec_n`` in the middle of a wake reloads the acknowledge from the
-  low request, so ``pwr_sleep_ack`` can fall before the block is awake.
-  The power is never at risk, because the clamps stay set until the wake
-  ends, but a START can be refused. Firmware therefore waits for the awake
-  power state in the status register after any clk_dec reset.
+- ``pwr_sleep_ack`` falls only after a whole wake, with the core reset
+  and the clamps released, whatever either reset does alone. A
+  ``rst_dec_n`` during a wake puts the sequencer back to asleep with the
+  acknowledge still high, and the wake runs again from its first step once
+  the reset ends. ``hresetn`` alone does not touch the sequence.
+- The rule is kept at the sequencer, which sees the ``rst_dec_n`` pin two
+  cycles after the core does, and the fall takes 3 to 4 hclk cycles to
+  reach the pin. A ``rst_dec_n`` that arrives in those last cycles resets
+  a block that has already woken, as a reset while awake does.
+- A reset of both domains together is a power-up. The acknowledge is then
+  loaded from the request, so with the request low it falls while the
+  block wakes, and the power controller must treat such a reset as a new
+  start of the handshake.
 
 The cycle-level sequence, the status bits and the error flags are in
 *pdec interface*, section Power handshake, and the model of the handshake
@@ -590,13 +605,16 @@ directed testbench runs.
   (case S2).
 - P7. The request capture flop, the acknowledge flop and both handshake
   synchronisers have no reset (case S1).
-- P8. A clk_dec reset loads the acknowledge from the synchronised request,
-  not from 1, so a reset while awake never raises it without a request
-  (finding R10).
+- P8. A clk_dec reset raises the acknowledge only with a high synchronised
+  request, never by itself, so a reset while awake never raises it without
+  a request (finding R10).
 - P9. While asleep the acknowledge is set by a high request and cleared
   only at the end of a wake, one cycle after the clamps open (case S4).
 - P10. The core's channel read wins over the loader's row write, which
   waits in the two-row buffer.
+- P11. A clk_dec reset alone never clears the acknowledge. Only the end of
+  a wake does, so a wake cut short by the reset must run again in full
+  before ``pwr_sleep_ack`` falls (finding A2).
 
 *pdec interface* states P1 to P5 at the ports, and the RTL follows them.
 The directed runs of the model's cases (``+test=models``) and the top's

@@ -172,6 +172,7 @@ module pdec
     .clk           (clk_dec),
     .rst_n         (dec_rst_n),
     .rst_pin_n     (rst_dec_n),
+    .bus_rst_pin_n (hresetn),
     .test_mode     (test_mode),
     .pwr_req_hold  (pwr_req_hold),
     .pwr_ack       (pwr_ack),

@@ -5,6 +5,7 @@ module pdec_power_seq
   input  logic       clk,
   input  logic       rst_n,
   input  logic       rst_pin_n,        // raw reset pin, asynchronous
+  input  logic       bus_rst_pin_n,    // raw hresetn pin, asynchronous
   input  logic       test_mode,
 
   // HANDSHAKE
@@ -30,6 +31,9 @@ module pdec_power_seq
   localparam logic [2:0] SLEEP_CLOCK    = 3'd3;
 
   logic       request_sync;
+  logic       bus_rst_sync_n;
+  logic       power_up_reset;
+  logic       ack_next;
   logic [2:0] step;
   logic       isolate_q;
   logic       reset_release_q;
@@ -43,6 +47,15 @@ module pdec_power_seq
   );
 
   assign sleep_request = request_sync;
+
+  // Only the hresetn level is used here, to tell a reset of both domains from a clk_dec reset alone.
+  pdec_sync2_noreset u_sync_bus_reset (
+    .clk      (clk),
+    .async_in (bus_rst_pin_n),
+    .sync_out (bus_rst_sync_n)
+  );
+
+  assign power_up_reset = !rst_n && !bus_rst_sync_n;
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -104,14 +117,28 @@ module pdec_power_seq
   end
 
   // ACKNOWLEDGE
-  // Set by a high request while asleep, cleared only when a wake completes; at reset it takes the request.
+  // A high request sets it while asleep or in reset, and only the last step of a wake clears it. A clk_dec reset
+  // alone keeps it, because the restarted sequence leaves the clamps set until a whole wake has run again. Only a
+  // reset of both domains, as at power-up, loads it from the request.
+  always_comb begin
+    ack_next = pwr_ack;
+    if (power_up_reset) begin
+      ack_next = request_sync;
+    end else if (request_sync && (!rst_n || (power_state == POWER_ASLEEP))) begin
+      ack_next = 1'b1;
+    end else if (rst_n && (power_state == POWER_WAKING) && (step == WAKE_DONE)) begin
+      ack_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pwr_ack <= request_sync;
-    end else if ((power_state == POWER_ASLEEP) && request_sync) begin
-      pwr_ack <= 1'b1;
-    end else if ((power_state == POWER_WAKING) && (step == WAKE_DONE)) begin
-      pwr_ack <= 1'b0;
+    pwr_ack <= ack_next;
+  end
+
+  // Outside a reset of both domains the acknowledge falls only with the clamps open and the core reset released.
+  always_ff @(posedge clk) begin
+    if (rst_n || bus_rst_sync_n) begin
+      ack_falls_awake: assert (!(pwr_ack && !ack_next) || (!isolate_q && reset_release_q));
     end
   end
 

@@ -15,7 +15,8 @@ const
   LOAD_NEEDS_START: true;      -- a load into a loaded slot is refused unless a START for that slot is pending
   SYNC_NO_RESET: true;         -- handshake synchronisers and capture flops have no reset
   ACK_CLEARS_AFTER_WAKE: true; -- the acknowledge falls only when the clamps have opened
-  ACK_RESET_FROM_REQUEST: true; -- the acknowledge resets to the synchronised request, not to 1
+  ACK_RESET_FROM_REQUEST: true; -- a clk_dec reset raises the acknowledge only with a high request, not always
+  ACK_KEPT_THROUGH_RESET: true; -- a clk_dec reset alone never clears the acknowledge
   START_NEEDS_HALF: true;      -- a decode launches only on a free half of the decoded-bit buffer
   STALE_AFTER_COMMAND: true;   -- hclk status is stale after each command until a later copy arrives
   RELEASE_CANCELS_QUEUED: true; -- RELEASE also refuses a queued retransmission command
@@ -95,7 +96,8 @@ var
   core_clock: boolean;
   request_sync: boolean;
   ack: boolean;
-  dec_reset_since_wake: boolean;   -- ghost: a clk_dec reset came after the last completed wake
+  reset_ack_low: boolean;          -- ghost: since the last completed wake a clk_dec reset found the acknowledge
+                                   -- low, or both domains were reset
 
   -- MODEM
   request: boolean;
@@ -189,7 +191,30 @@ begin
   channel.command := command;
 end;
 
-procedure reset_clk_dec();
+-- The acknowledge is cleared only with the clamps open and the core out of reset, except by a reset of both
+-- domains, which loads it from the request as at power-up.
+procedure set_ack(value: boolean; both_domains: boolean);
+begin
+  if ack & !value & !both_domains & (clamp | core_reset) then
+    error "acknowledge cleared with the clamps set or the core in reset";
+  endif;
+  ack := value;
+end;
+
+procedure reset_hclk();
+begin
+  -- the accepted command stays in the channel, the status copy becomes stale
+  host_stale := true;
+  host_held_valid := false;
+  undefine host_held_slot;
+  undefine host_held_hold;
+  if !SYNC_NO_RESET then
+    request_sync := false;
+    ack_pin := false;
+  endif;
+end;
+
+procedure reset_clk_dec(both_domains: boolean);
 begin
   for s: SlotIndex do free_slot(s); endfor;
   undefine queue;
@@ -225,12 +250,18 @@ begin
   clamp := true;
   core_reset := true;
   core_clock := false;
-  if ACK_RESET_FROM_REQUEST then
-    ack := request_sync;
+  if both_domains then
+    set_ack(request_sync, true);
+  elsif !ACK_RESET_FROM_REQUEST then
+    set_ack(true, false);
+  elsif ACK_KEPT_THROUGH_RESET then
+    set_ack(ack | request_sync, false);
   else
-    ack := true;
+    set_ack(request_sync, false);
   endif;
-  dec_reset_since_wake := true;
+  if !ack | both_domains then
+    reset_ack_low := true;
+  endif;
 end;
 
 -- STARTSTATE
@@ -269,7 +300,7 @@ startstate "reset"
   core_clock := true;
   request_sync := false;
   ack := false;
-  dec_reset_since_wake := false;
+  reset_ack_low := false;
   request := false;
   ack_pin := false;
   rail := true;
@@ -367,15 +398,7 @@ rule "hresetn alone"
   !quiet
 ==>
 begin
-  -- the accepted command stays in the channel, the status copy becomes stale
-  host_stale := true;
-  host_held_valid := false;
-  undefine host_held_slot;
-  undefine host_held_hold;
-  if !SYNC_NO_RESET then
-    request_sync := false;
-    ack_pin := false;
-  endif;
+  reset_hclk();
 end;
 
 -- COMMANDS REACH CLK_DEC
@@ -589,8 +612,8 @@ rule "open the clamps, wake complete"
 begin
   power := AWAKE;
   clamp := false;
-  ack := false;
-  dec_reset_since_wake := false;
+  set_ack(false, false);
+  reset_ack_low := false;
 end;
 
 -- MODEM POWER CONTROLLER, FOUR-PHASE
@@ -629,7 +652,16 @@ rule "rst_dec_n alone"
   !quiet
 ==>
 begin
-  reset_clk_dec();
+  reset_clk_dec(false);
+end;
+
+-- Both internal resets overlap, as at power-up; the command channel is cleared as well.
+rule "rst_dec_n and hresetn together"
+  !quiet
+==>
+begin
+  reset_hclk();
+  reset_clk_dec(true);
 end;
 
 -- PROGRESS
@@ -693,8 +725,8 @@ invariant "a running decode owns exactly one half"
 invariant "clamps set and core in reset while the rail is off"
   !rail -> (clamp & core_reset & !decoding);
 
-invariant "acknowledge low only while awake, unless a clk_dec reset intervened"
-  (!ack & power != AWAKE & power != SLEEPING) -> dec_reset_since_wake;
+invariant "acknowledge low outside a wake or sleep only after a reset that found it low"
+  (!ack & power != AWAKE & power != SLEEPING) -> reset_ack_low;
 
 invariant "acknowledge never high while the clamps are open"
   ack -> clamp;

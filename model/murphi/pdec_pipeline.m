@@ -18,6 +18,7 @@ const
   START_NEEDS_HALF: true;      -- a decode launches only on a free half
   FREE_AFTER_LAST_BEAT: true;  -- a half is freed after its last beat is taken, not when it is read
   ACK_CLEARS_AFTER_WAKE: true; -- the acknowledge falls only after the clamps open
+  ACK_KEPT_THROUGH_RESET: true; -- a clk_dec reset never clears the acknowledge, a high request sets it
   SYNC_NO_RESET: true;         -- handshake synchronisers are not reset
   LOAD_NEEDS_START: true;      -- a load into a loaded slot is refused unless a START for that slot is pending
 
@@ -91,7 +92,7 @@ var
   request_delay: Delay;          -- cycles until a change of the request is seen, 0 when settled
   ack: boolean;
   ack_delay: Delay;
-  dec_reset_since_wake: boolean; -- ghost
+  reset_ack_low: boolean;        -- ghost: a clk_dec reset found the acknowledge low since the last wake
 
   -- MODEM
   request: boolean;
@@ -190,8 +191,15 @@ begin
     request_delay := 0;
     if request then request_delay := 2; endif;
   endif;
-  ack := request_sync;
-  dec_reset_since_wake := true;
+  if ACK_KEPT_THROUGH_RESET then
+    ack := ack | request_sync;
+  else
+    if ack & !request_sync then error "acknowledge cleared by a clk_dec reset with the clamps set"; endif;
+    ack := request_sync;
+  endif;
+  if !ack then
+    reset_ack_low := true;
+  endif;
 end;
 
 -- STARTSTATE
@@ -200,6 +208,7 @@ startstate "reset"
   request := false;
   request_sync := false;
   request_delay := 0;
+  ack := false;
   reset_clk_dec();
   -- power-up: awake with the request low, as after the first wake
   power := AWAKE;
@@ -213,7 +222,7 @@ startstate "reset"
   ack_delay := 0;
   ack_pin := false;
   rail := true;
-  dec_reset_since_wake := false;
+  reset_ack_low := false;
   quiet := false;
 endstartstate;
 
@@ -470,7 +479,7 @@ ruleset firmware: Firmware; llr_valid: boolean; dec_ready: boolean; late: boolea
     case WAKE_CLAMP:
       power := AWAKE;
       ack := false;
-      dec_reset_since_wake := false;
+      reset_ack_low := false;
     endswitch;
 
     -- CROSSINGS OF THE HANDSHAKE
@@ -586,9 +595,9 @@ invariant "at most one held slot"
 invariant "clamps set and core in reset while the rail is off"
   !rail -> (clamp & core_reset & phase = IDLE);
 
-invariant "acknowledge low only while awake, unless a clk_dec reset intervened"
+invariant "acknowledge low outside a wake or sleep only after a reset that found it low"
   (!ack & power != AWAKE & power != SLEEPING & power != SLEEP_CLAMP & power != SLEEP_RESET)
-    -> dec_reset_since_wake;
+    -> reset_ack_low;
 
 -- The acknowledge clears one cycle after the clamps open, at the end of a wake.
 invariant "acknowledge high with open clamps only in the last cycle of a wake"
