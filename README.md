@@ -74,17 +74,19 @@ its equivalence proof, early sign-off and floorplan checks (about 22 minutes on 
 `.ci/run` installs what it needs and calls it. `make model` runs the protocol models (outside CI, about 3
 minutes).
 
-The layouts and sign-off, in order (each whole run takes 30 to 40 minutes):
+`make signoff` builds the layouts and signs them off (well over an hour, of which each level's whole run
+takes 30 to 40 minutes). It empties both levels' layout folders, rebuilds the partition with its views and
+then the top from the checked-out commit to GDS, runs the sign-off whole on `pdec_core` and then on `pdec`,
+and then every project check (flat timing, clock insertion and skew, summed IR drop, bump points,
+floorplan, SLVT share, scan shift, four-state start-up, isolation and the power-off run). Every step runs
+even after a failure, and the target fails if any step fails. It ends with a line a step, giving the
+verdict and main figure, also written to `build/signoff/summary.txt`. `make signoff-checks` runs the
+project checks alone on the layouts already built. The top's `levels` check needs a whole run of the
+partition on the partition's current GDS, so the partition's run always comes first.
 
-    make gds-core views-core equiv-core
-    signoff run signoff/pdec_core.toml --record
-    make gds-top
-    signoff run signoff/pdec.toml --record --out build/signoff/pdec.full6
-    make checks check-scan-case check-slvt-case check-fourstate-case check-poweroff-case check-isolation-case
-    make flat-timing flat-clock ir-sum excerpts pictures
-
-The top's `levels` check needs a whole run of the partition on the partition's current GDS, so any
-rebuild of the partition's GDS calls for the partition's run again before the top's.
+The `-case` target of each check (for example `make check-scan-case`) shows it failing on a broken input,
+and `make excerpts pictures SIGNOFF_RUNS="pdec_core pdec"` refreshes the report excerpts in `runs/` and the
+layout pictures from the new runs.
 
 The project needs the machine's `signoff` command (the sign-off), the four team tools for synthesis,
 layout, simulation and equivalence (versions and the step each runs are in `tools/README.rst`),
