@@ -154,3 +154,20 @@ views-case: $(VIEWS)/readback.txt
 	@grep -q "^FAULT setup slack of the views differs from sign-off's by +10.0 ps" $(VIEWS_CASE)/slack.txt \
 	  || { echo "check_slack missed the shifted slack"; exit 1; }
 	@echo "the views' checks fail on a lost bump pin, a moved pin, an optimistic arc and a shifted slack, as they must"
+
+# WINDOW WRITE RATE
+# The bench's HARQ run with a monitor bound to the AHB slave, which times each run of back-to-back window writes;
+# a full reload of the schedule and bit-type maps is 512 words at the measured rate.
+RELOAD_BUILD := $(BUILD)/tb/reload
+.PHONY: reload-rate
+reload-rate: design.json $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(TB_INCLUDES) scripts/sim/reload_monitor.sv
+	@$(if $(value sim_bench),true,echo "sim_bench is not defined in tools/"; exit 1)
+	@mkdir -p $(RELOAD_BUILD)
+	@printf '%s\n' +incdir+tb $(addprefix '-v ',$(TB_CELLS)) $(TB_RTL) $(TB_MODELS) $(TB_FILES) \
+	  scripts/sim/reload_monitor.sv > $(RELOAD_BUILD)/files.f
+	@$(call sim_bench,$(RELOAD_BUILD)/files.f,$(TB_TOP),$(TB_SEED),+test=harq +period_ns=$(TB_PERIOD_NS)) \
+	  > $(RELOAD_BUILD)/harq.log 2>&1 || { tail -20 $(RELOAD_BUILD)/harq.log; exit 1; }
+	@grep -q '^BENCH PASS' $(RELOAD_BUILD)/harq.log || { echo "the HARQ run failed"; exit 1; }
+	@grep '^FIGURE window_write_run' $(RELOAD_BUILD)/harq.log | sort -k4 -n | tail -1 | awk '{ \
+	  printf "longest run %d words in %d hclk cycles, %.2f a word; 512 words take %.1f us at 400 MHz\n", \
+	  $$4, $$6, $$8, (511 * $$8 + 1) * 2.5e-3 }' | grep . || { echo "no window write run in the HARQ run"; exit 1; }
