@@ -6,7 +6,9 @@ module pdec_clk_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  // The x4 drive feeds the partition's clock pin without a buffer after it, which keeps the core's clock
+  // stretch from the port short.
+  ICGx4_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
