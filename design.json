@@ -87,7 +87,7 @@
       "+test=stream",
       "+test=sched_error",
       "+test=lengths",
-      "+test=power",
+      "+test=power,wake_reset",
       "+test=models",
       "+test=random"
     ],

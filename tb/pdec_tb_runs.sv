@@ -151,9 +151,10 @@
     run_steps(order, slots, 1'b0, 1);
     expect_status(32'h1 << ST_HELD, 32'h0, "no hold after both extended decodes");
 
-    // an RPC node on a one-off tie of class sums, then extended decodes whose
-    // PC-frozen bits read the copy store at every word boundary, in both slots
-    run_steps('{corners, corners + 1, corners + 2, corners + 3, corners + 4}, '{0, 0, 0, 1, 1}, 1'b0, 1);
+    // an RPC node on a one-off tie of class sums, extended decodes whose PC-frozen bits
+    // read the copy store at every word boundary, in both slots, and nodes of two bits
+    run_steps('{corners, corners + 1, corners + 2, corners + 3, corners + 4, corners + 5}, '{0, 0, 0, 1, 1, 0},
+              1'b0, 1);
     expect_status(32'h1 << ST_HELD, 32'h0, "no hold after the corner decodes");
 
     // ties of the SPC2, PCR and RPC rules inside real decodes, each decode's DEC_CYCLES
@@ -616,6 +617,68 @@
     start_step(short_case, 0);
     start_next(short_case + 1, 1);
     wait_finished(4, 20000.0);
+    load_against_last_beat(short_case);
+  endtask
+
+  // A third load command against the last beat of the active codeword, which is sent
+  // later at each step until the command is refused twice. On the way the command
+  // reaches the queue in the cycle that the active codeword's last row is written. A
+  // command written after the last beat was taken finds one command queued and must be
+  // taken. One that arrives while both are queued is refused and takes no codeword.
+  task automatic load_against_last_beat(input int step_index);
+    int taken_count;
+    int refused_count;
+    taken_count = 0;
+    refused_count = 0;
+    for (int delay = 0; delay < 40 && refused_count < 2; delay++) begin
+      real last_taken;
+      real load_written;
+      logic [31:0] flags;
+      clear_irq(32'h1 << IRQ_LOAD_ERR);
+      post_load(step_index, 0);
+      post_load(step_index + 1, 1);
+      start_step(step_index, 0);
+      llr_partial = 1'b1;
+      llr_send(steps[step_index].llr_first, steps[step_index].beats - 1);
+      llr_partial = 1'b0;
+      // the command channel is idle again after the START
+      ahb_cycles(10);
+      fork
+        reg_write(REG_LOAD, load_word(KIND_PLAIN, steps[step_index].log2n, 0));
+        begin
+          do
+            hclk_edge();
+          while (!(address_phase_at_edge && haddr_at_edge === REG_LOAD));
+          load_written = $realtime;
+        end
+        begin
+          dec_cycles(delay);
+          llr_send(steps[step_index].llr_first + steps[step_index].beats - 1, 1);
+          last_taken = $realtime;
+        end
+      join
+      wait_status(32'h1 << ST_STALE, 32'h0, 2000.0, "status copy after LOAD");
+      read_irq(flags);
+      if (flags[IRQ_LOAD_ERR]) begin
+        refused_count++;
+        if (last_taken < load_written - ahb_period)
+          fail($sformatf("load command written %0.1f ns after the last beat was taken got LOAD_ERR",
+                         load_written - ahb_period - last_taken));
+      end else begin
+        taken_count++;
+        loads_posted++;
+      end
+      stream_step(step_index + 1);
+      start_next(step_index + 1, 1);
+      if (!flags[IRQ_LOAD_ERR]) begin
+        stream_step(step_index);
+        start_next(step_index, 0);
+      end
+      wait_finished(started_steps.size(), 20000.0);
+    end
+    note($sformatf("third load command taken %0d times, refused %0d times", taken_count, refused_count));
+    if (taken_count == 0 || refused_count == 0)
+      fail("the sweep never crossed the last row's write");
   endtask
 
   // BACKPRESSURE ON BOTH STREAMS
@@ -707,8 +770,10 @@
 
   // SCHEDULE ERRORS
   // The model's case (a source needed inside its own node), then a type code of 9, a gap,
-  // a tiled decode without END, word 255 without END, and a first transmission that
-  // stops on an error and so is not held.
+  // a tiled decode without END, word 255 without END, a first transmission that stops on
+  // an error and so is not held, a node longer than the code, a RATE1 node of 128, a
+  // RATE0 node of 128 with pc, a pc field that disagrees with the types and a 513th
+  // copied bit.
   task automatic run_sched_error();
     int first;
     load_case("tb_sched_error", first);
@@ -718,7 +783,7 @@
     expect_irq(IRQ_SCHED_ERR, 1'b1, "SCHED_ERR");
     expect_irq(IRQ_CRC_FAIL, 1'b1, "CRC_FAIL with a schedule error");
     run_steps('{first + 1}, '{0}, 1'b0, 1);
-    for (int i = 2; i < 7; i++) begin
+    for (int i = 2; first + i < steps.size(); i++) begin
       clear_irq(32'h7FF);
       run_steps('{first + i}, '{steps[first + i].slot}, 1'b0, 1);
       expect_irq(IRQ_SCHED_ERR, 1'b1, $sformatf("SCHED_ERR of step %0d", i));
@@ -762,6 +827,8 @@
   // POWER HANDSHAKE
   task automatic run_power();
     int coded;
+    logic [31:0] cycles_before;
+    logic [31:0] cycles_after;
     load_case("rate_half_2048", coded);
     dec_ready_mode = 2;
     dec_ready_percent = 60;
@@ -838,6 +905,23 @@
       wait_finished(i + 1, 20000.0);
       expect_irq(IRQ_START_ERR, 1'b0, "START right after the acknowledge fell");
     end
+
+    // A sleep longer than the range of the cycle counter, which holds at 65,535 until the
+    // next launch restarts it. The same codeword then takes as many cycles as before.
+    reg_read(REG_DEC_CYCLES, cycles_before);
+    post_load(coded + 7, 1);
+    stream_step(coded + 7);
+    wait_output_drained(20000);
+    pause_watch();
+    sleep_request();
+    ahb_cycles(27000);
+    wake_request();
+    start_step(coded + 7, 1);
+    wait_finished(9, 20000.0);
+    reg_read(REG_DEC_CYCLES, cycles_after);
+    if (cycles_after[15:0] !== cycles_before[15:0])
+      fail($sformatf("DEC_CYCLES %0d after a sleep of 67 us, %0d for the same codeword before",
+                     cycles_after[15:0], cycles_before[15:0]));
   endtask
 
   // PROTOCOL MODEL COUNTEREXAMPLES
@@ -1183,112 +1267,485 @@
     end
   endtask
 
+  // WAKE WITH A RESET
+  // One wake an offset: a rst_dec_n pulse of the minimum width at each clk_dec cycle from
+  // the request's fall to past the acknowledge's fall, then hresetn at each hclk cycle,
+  // then both. After a reset of one domain, pwr_sleep_ack falls only once the block is
+  // awake: a START in the first hclk cycle the bus allows is taken, its decode is
+  // bit-exact and STATUS reads awake. After every wake the acknowledge is low and the
+  // block awake.
+  localparam int DEC_PULSE_CYCLES = 2;
+  localparam int AHB_PULSE_CYCLES = 2;
+  localparam int ACK_LAG_HCLK = 4;
+  localparam int POWER_UP_HCLK = 16;
+
+  // Order of the reset and the acknowledge's fall in one wake
+  localparam int WAKE_RESET_FIRST = 0;
+  localparam int WAKE_RACE = 1;
+  localparam int WAKE_ACK_FIRST = 2;
+
+  int wake_counts[3];
+
+  // DEC_CFG and START from the cycle the caller woke in
+  task automatic start_at_once(input int step_index, input int slot, input string what);
+    ahb_begin();
+    ahb_push_write(REG_DEC_CFG, cfg_word(steps[step_index].log2n, 0, 0, slot));
+    ahb_push_write(REG_START, 32'h1);
+    ahb_run(1'b1);
+    if (ahb_list[0].error) begin
+      fail($sformatf("%s: DEC_CFG in the first cycle after pwr_sleep_ack fell got ERROR", what));
+      return;
+    end
+    if (ahb_list[1].error) begin
+      fail($sformatf("%s: START in the first cycle after pwr_sleep_ack fell got ERROR", what));
+      return;
+    end
+    expect_frame(step_index, slot);
+    record_start(step_index, slot);
+  endtask
+
+  // The START at the acknowledge's fall is accepted and its decode is bit-exact. A clk_dec
+  // reset emptied the slot, so the codeword is then loaded behind the START.
+  task automatic judge_start(input int step_index, input int slot, input bit load_after, input string what);
+    logic [31:0] status;
+    logic [31:0] flags;
+    wait_status(32'h1 << ST_STALE, 32'h0, 2000.0, "status copy after START");
+    read_status(status);
+    read_irq(flags);
+    if (flags[IRQ_START_ERR] || (status & (ST_POWER_MASK | (32'h1 << ST_DEC_RESET))) != 32'h0) begin
+      fail($sformatf("%s: START after pwr_sleep_ack fell refused, STATUS 0x%08h, IRQ_STATUS 0x%08h",
+                     what, status, flags));
+      return;
+    end
+    if (load_after) begin
+      post_load(step_index, slot);
+      stream_step(step_index);
+    end
+    wait_finished(started_steps.size(), 5000.0);
+    wait_output_drained(2000);
+  endtask
+
+  // The handshake ends awake with the acknowledge low, and a decode runs if none did.
+  task automatic judge_after(input int step_index, input int slot, input bit decode, input bit load_needed,
+                             input string what);
+    if (ack_at_edge !== 1'b0)
+      fail($sformatf("%s: pwr_sleep_ack %b after the wake", what, ack_at_edge));
+    expect_status(ST_POWER_MASK | (32'h1 << ST_DEC_RESET), 32'h0, what);
+    if (!decode)
+      return;
+    if (load_needed) begin
+      post_load(step_index, slot);
+      fork
+        stream_step(step_index);
+      join_none
+    end
+    start_step(step_index, slot);
+    wait_finished(started_steps.size(), 5000.0);
+    wait_output_drained(2000);
+  endtask
+
+  // rst_dec_n low for the minimum width, off the clock edges. The reset empties the slots
+  // and the loader and clears FRAMES, so the bench starts its counts afresh.
+  real dec_pulse_fell = -1.0;
+
+  task automatic dec_pulse();
+    #(0.31 * dec_period);
+    rst_dec_n = 1'b0;
+    dec_pulse_fell = $realtime;
+    llr_generation++;
+    loads_posted = 0;
+    codewords_taken = 0;
+    forget_decodes();
+    frames_base = 0;
+    delivered_base = 0;
+    delivered_counted = dec_frames_checked;
+    repeat (DEC_PULSE_CYCLES)
+      dec_edge();
+    #(0.43 * dec_period);
+    rst_dec_n = 1'b1;
+  endtask
+
+  // Wakes without a reset, seen from the request's fall to the acknowledge seen low
+  real wake_min_ns = 1.0e9;
+  real wake_max_ns = 0.0;
+
+  // One wake with rst_dec_n pulsed offset clk_dec cycles after the request falls. The
+  // sequencer takes the reset at the third clk_dec edge that samples the pin low, and its
+  // acknowledge reaches the pin up to ACK_LAG_HCLK cycles later and the bench one sample
+  // after that. A START at the fall is judged when the reset reached the sequencer before
+  // any wake could have ended, or when the acknowledge fell later than in any wake without
+  // a reset. In between, the wake may have ended just ahead of the reset.
+  task automatic wake_dec_reset(input int step_index, input int slot, input int offset);
+    int outcome;
+    real request_fell;
+    real ack_lag;
+    string what;
+    what = $sformatf("rst_dec_n %0d cycles into the wake", offset);
+    ack_lag = real'(ACK_LAG_HCLK + 1) * ahb_period + 3.0 * dec_period;
+    pause_watch();
+    clear_irq(32'h7FF);
+    sleep_request();
+    dec_pulse_fell = -1.0;
+    outcome = WAKE_RESET_FIRST;
+    hclk_edge();
+    pwr_sleep_req <= 1'b0;
+    request_fell = $realtime;
+    fork
+      begin
+        repeat (offset)
+          dec_edge();
+        dec_pulse();
+      end
+
+      // the power controller and the firmware
+      begin
+        real start;
+        start = $realtime;
+        while (ack_at_edge !== 1'b0 && $realtime - start < 3000.0)
+          hclk_edge();
+        if (ack_at_edge !== 1'b0) begin
+          fail($sformatf("%s: pwr_sleep_ack did not fall within 3 us", what));
+        end else if (dec_pulse_fell < 0.0) begin
+          outcome = WAKE_ACK_FIRST;
+        end else if (dec_pulse_fell - request_fell >= wake_min_ns - ack_lag
+                     && $realtime - request_fell <= wake_max_ns + ahb_period + dec_period) begin
+          outcome = WAKE_RACE;
+        end else begin
+          start_at_once(step_index, slot, what);
+        end
+      end
+    join
+    wake_counts[outcome]++;
+    if (outcome == WAKE_RESET_FIRST) begin
+      judge_start(step_index, slot, 1'b1, what);
+      judge_after(step_index, slot, 1'b0, 1'b0, what);
+    end else begin
+      firmware_ready(1'b1);
+      judge_after(step_index, slot, 1'b1, 1'b1, what);
+    end
+    expect_irq(IRQ_DEC_RESET, 1'b1, what);
+  endtask
+
+  // One wake with hresetn pulsed offset hclk cycles after the request falls. The handshake
+  // does not see hresetn, so a START right after the pulse is taken whatever the order.
+  task automatic wake_ahb_reset(input int step_index, input int slot, input int offset);
+    int outcome;
+    bit ack_low;
+    string what;
+    what = $sformatf("hresetn %0d cycles into the wake", offset);
+    clear_irq(32'h7FF);
+    post_load(step_index, slot);
+    stream_step(step_index);
+    wait_status(32'h1 << (ST_SLOT_LOADED + slot), 32'h1 << (ST_SLOT_LOADED + slot), 2000.0, "codeword loaded");
+    pause_watch();
+    forget_decodes();
+    count_from_here();
+    sleep_request();
+    outcome = WAKE_RESET_FIRST;
+    ack_low = 1'b0;
+    hclk_edge();
+    pwr_sleep_req <= 1'b0;
+    for (int edge_index = 0; edge_index < 1200; edge_index++) begin
+      hclk_edge();
+      if (edge_index == offset)
+        hresetn <= 1'b0;
+      if (edge_index == offset + AHB_PULSE_CYCLES)
+        hresetn <= 1'b1;
+      if (ack_at_edge === 1'b0 && !ack_low) begin
+        ack_low = 1'b1;
+        if (edge_index < offset)
+          outcome = WAKE_ACK_FIRST;
+      end
+      // first cycle that both the acknowledge and the bus allow
+      if (ack_low && edge_index >= offset + AHB_PULSE_CYCLES) begin
+        start_at_once(step_index, slot, what);
+        break;
+      end
+    end
+    if (!ack_low)
+      fail($sformatf("%s: pwr_sleep_ack did not fall within 3 us", what));
+    wake_counts[outcome]++;
+    judge_start(step_index, slot, 1'b0, what);
+    judge_after(step_index, slot, 1'b0, 1'b0, what);
+  endtask
+
+  // One wake with both resets low together offset hclk cycles after the request falls,
+  // for the power-up width. That is a new start of the handshake: the acknowledge may fall
+  // before the block is awake, but never rises without a request, and the block wakes.
+  task automatic wake_both_resets(input int step_index, input int slot, input int offset);
+    string what;
+    what = $sformatf("both resets %0d cycles into the wake", offset);
+    wait_output_drained(2000);
+    pause_watch();
+    sleep_request();
+    hclk_edge();
+    pwr_sleep_req <= 1'b0;
+    ahb_cycles(offset);
+    hresetn <= 1'b0;
+    rst_dec_n <= 1'b0;
+    llr_generation++;
+    loads_posted = 0;
+    codewords_taken = 0;
+    forget_decodes();
+    ahb_cycles(POWER_UP_HCLK);
+    hresetn <= 1'b1;
+    #(0.37 * dec_period);
+    rst_dec_n = 1'b1;
+    firmware_ready(1'b1);
+    judge_after(step_index, slot, 1'b1, 1'b1, what);
+  endtask
+
+  task automatic run_wake_reset();
+    int tiny;
+    int dec_offsets;
+    int ahb_offsets;
+    real request_fell;
+    load_case("plain_64_k40", tiny);
+    bring_up(1, 100, 0);
+    write_maps(tiny);
+
+    // wakes without a reset, from several phases of the two clocks
+    pause_watch();
+    for (int i = 0; i < 8; i++) begin
+      real wake_ns;
+      sleep_request();
+      dec_cycles(random_below(3));
+      hclk_edge();
+      pwr_sleep_req <= 1'b0;
+      request_fell = $realtime;
+      wake_request();
+      wake_ns = $realtime - request_fell;
+      if (wake_ns < wake_min_ns)
+        wake_min_ns = wake_ns;
+      if (wake_ns > wake_max_ns)
+        wake_max_ns = wake_ns;
+    end
+    note($sformatf("pwr_sleep_ack seen low %0.1f to %0.1f ns after the request fell", wake_min_ns, wake_max_ns));
+
+    // rst_dec_n at each clk_dec cycle, up to 8 cycles after the acknowledge is seen low
+    wake_counts = '{0, 0, 0};
+    dec_offsets = int'($ceil(wake_max_ns / dec_period)) + 8;
+    for (int offset = 0; offset <= dec_offsets; offset++)
+      wake_dec_reset(tiny + offset % 2, offset % 2, offset);
+    note($sformatf("rst_dec_n: %0d STARTs at the acknowledge's fall, %0d wakes racing it, %0d resets after it",
+                   wake_counts[WAKE_RESET_FIRST], wake_counts[WAKE_RACE], wake_counts[WAKE_ACK_FIRST]));
+    if (wake_counts[WAKE_RESET_FIRST] == 0)
+      fail("no wake judged a START at the acknowledge's fall");
+
+    // hresetn at each hclk cycle, up to 3 cycles after the acknowledge is seen low
+    wake_counts = '{0, 0, 0};
+    ahb_offsets = int'($ceil(wake_max_ns / ahb_period)) + 3;
+    for (int offset = 0; offset <= ahb_offsets; offset++)
+      wake_ahb_reset(tiny + offset % 2, offset % 2, offset);
+    note($sformatf("hresetn: %0d pulses before the acknowledge's fall, %0d after it", wake_counts[WAKE_RESET_FIRST],
+                   wake_counts[WAKE_ACK_FIRST]));
+
+    // both resets at each hclk cycle
+    for (int offset = 0; offset <= ahb_offsets; offset++)
+      wake_both_resets(tiny + offset % 2, offset % 2, offset);
+
+    // either pulse while asleep with the request high starts no wake
+    pause_watch();
+    sleep_request();
+    dec_edge();
+    dec_pulse();
+    wait_status((32'h1 << ST_DEC_RESET) | (32'h1 << ST_STALE), 32'h0, 2000.0, "out of the clk_dec reset");
+    hclk_edge();
+    ahb_reset(AHB_PULSE_CYCLES);
+    wait_status(32'h1 << ST_STALE, 32'h0, 2000.0, "status copy after hresetn");
+    ahb_cycles(40);
+    expect_status(ST_POWER_MASK, POWER_ASLEEP << 4, "asleep after both pulses with the request high");
+    if (ack_at_edge !== 1'b1)
+      fail("pwr_sleep_ack low after both pulses with the request high");
+    wake_request();
+    firmware_ready(1'b1);
+    run_steps('{tiny}, '{0}, 1'b1, 1);
+  endtask
+
   // RUN SELECTION
-  // One process a run keeps each run's code apart for the compiler.
+  // One process a run keeps each run's code apart for the compiler. +test=A,B runs A and
+  // then B on one block, and B starts from both resets.
+  string run_list[$];
+  int    run_turn = 0;
+
   initial begin
+    string tests;
+    int from;
     $timeformat(-9, 3, "", 0);
-    void'($value$plusargs("test=%s", test_name));
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
     void'($value$plusargs("seed=%d", seed));
     keep_going = $test$plusargs("keep_going");
     void'($urandom(seed));
-    if (!(test_name inside {"workload", "harq", "hold", "reset_dec", "reset_ahb", "config", "stream",
-                            "sched_error", "lengths", "power", "models", "random"}))
-      fail($sformatf("unknown test %s", test_name));
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        run_list.push_back(tests.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    test_name = run_list[0];
+    foreach (run_list[i])
+      if (!(run_list[i] inside {"workload", "harq", "hold", "reset_dec", "reset_ahb", "config", "stream",
+                                "sched_error", "lengths", "power", "models", "random", "wake_reset"}))
+        fail($sformatf("unknown test %s", run_list[i]));
   end
 
+  // Wait for a run's turn. A later run starts once the output of the one before has drained.
+  task automatic take_turn(input string name, output bit mine);
+    int index;
+    index = -1;
+    foreach (run_list[i])
+      if (run_list[i] == name && index < 0)
+        index = i;
+    mine = (index >= 0);
+    if (!mine)
+      return;
+    wait (run_turn == index);
+    test_name = name;
+    if (index > 0) begin
+      wait_output_drained(20000);
+      pause_watch();
+      llr_generation++;
+      forget_decodes();
+      loads_posted = 0;
+      codewords_taken = 0;
+    end
+  endtask
+
+  task automatic end_turn();
+    run_turn++;
+    if (run_turn == run_list.size())
+      finish_run();
+  endtask
+
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "workload") begin
+    take_turn("workload", mine);
+    if (mine) begin
       run_workload();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "harq") begin
+    take_turn("harq", mine);
+    if (mine) begin
       run_harq();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "hold") begin
+    take_turn("hold", mine);
+    if (mine) begin
       run_hold();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "reset_dec") begin
+    take_turn("reset_dec", mine);
+    if (mine) begin
       run_reset_dec();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "reset_ahb") begin
+    take_turn("reset_ahb", mine);
+    if (mine) begin
       run_reset_ahb();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "config") begin
+    take_turn("config", mine);
+    if (mine) begin
       run_config();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "stream") begin
+    take_turn("stream", mine);
+    if (mine) begin
       run_stream();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "sched_error") begin
+    take_turn("sched_error", mine);
+    if (mine) begin
       run_sched_error();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "lengths") begin
+    take_turn("lengths", mine);
+    if (mine) begin
       run_lengths();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "power") begin
+    take_turn("power", mine);
+    if (mine) begin
       run_power();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "models") begin
+    take_turn("models", mine);
+    if (mine) begin
       run_models();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    bit mine;
     #0.001;
-    if (test_name == "random") begin
+    take_turn("random", mine);
+    if (mine) begin
       run_random();
-      finish_run();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #0.001;
+    take_turn("wake_reset", mine);
+    if (mine) begin
+      run_wake_reset();
+      end_turn();
     end
   end
 

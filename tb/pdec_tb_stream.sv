@@ -8,6 +8,9 @@
   int          llr_early_last = -1;
   bit          llr_send_minus_128 = 1'b0;
 
+  // The beats sent are the start of a codeword, which a later call ends.
+  bit          llr_partial = 1'b0;
+
   // A clk_dec reset ends every codeword in flight, and a sender stops when this changes.
   int          llr_generation = 0;
 
@@ -37,7 +40,7 @@
         break;
       llr_valid <= 1'b1;
       llr_data <= llr_send_minus_128 ? minus_128(llr_mem[first + beat]) : llr_mem[first + beat];
-      llr_last <= ((beat == count - 1) && !llr_drop_last) || beat == llr_early_last;
+      llr_last <= ((beat == count - 1) && !llr_drop_last && !llr_partial) || beat == llr_early_last;
       dec_edge();
       waited = 0;
       while (llr_ready_at_edge !== 1'b1 && generation == llr_generation) begin
@@ -59,7 +62,7 @@
     llr_valid <= 1'b0;
     llr_last <= 1'b0;
     llr_data <= {$urandom, $urandom};
-    if (generation == llr_generation)
+    if (generation == llr_generation && !llr_partial)
       codewords_taken <= codewords_taken + 1;
   endtask
 

@@ -83,8 +83,55 @@ def sched_error(seed):
     step = len(case.records)
     result = case.step("new", polar.random_llr(1024, rng), 0, [schedule[0] & ~0xF | 9] + schedule[1:], btype)
     gathered_output(case, step, result)
+
+    # node sizes and pc fields that the node checks refuse
+    extra = np.random.default_rng(seed + 2)
+    for slot, (log2n, image, btype, reason) in enumerate(node_check_errors(extra)):
+        step = len(case.records)
+        result = case.step("plain", polar.random_llr(1 << log2n, extra), slot % 2, image, btype)
+        assert result.sched_error and reason in result.error_reason, (reason, result.error_reason)
+        gathered_output(case, step, result)
     assert all(record[8] for record in case.records[2:])
     return case
+
+
+def replace_from(schedule, position, words):
+    """The schedule up to the node at position, then words and END."""
+    kept = [w for w in schedule[:schedule.index(polar.END)] if polar.parse_word(w)[2] < position]
+    image = kept + words + [polar.END]
+    return image + [0] * (polar.SCHEDULE_WORDS - len(image))
+
+
+def node_check_errors(rng):
+    """Plain decodes whose schedule breaks a size or pc rule after some decided nodes.
+
+    A node longer than the code, a RATE1 node of 128 and a RATE0 node of 128 with
+    pc set stop at the walker; a pc field that disagrees with the bit types and a
+    513th copied bit stop at the node checks."""
+    cases = []
+    small = polar.plain_code(6, 40)
+    schedule, btype, _ = gen_cases.images(small)
+    cases.append((6, [polar.schedule_word(polar.RATE0, 7, 0, 0), polar.END] + [0] * 254, btype, "size 2^7"))
+
+    medium = polar.plain_code(8, 160)
+    schedule, btype, _ = gen_cases.images(medium)
+    cases.append((8, replace_from(schedule, 128, [polar.schedule_word(polar.RATE1, 7, 128, 0)]), btype, "size 2^7"))
+    cases.append((8, replace_from(schedule, 128, [polar.schedule_word(polar.RATE0, 7, 128, 1)]), btype, "size 2^7"))
+
+    # pc set on the first node of the upper half, which holds no PC-frozen bit
+    upper = next(w for w in schedule if polar.parse_word(w)[2] == 128)
+    broken = [w | (1 << 19) if w == upper else w for w in schedule]
+    cases.append((8, broken, btype, "pc field"))
+
+    # 576 copied bits in a plain N = 1024 decode, output like information bits
+    large = polar.plain_code(10, 576)
+    large.types[large.types == polar.INFO] = polar.COPIED
+    schedule = firmware.schedule_image(firmware.detect_nodes(large))
+    words = [0] * polar.SCHEDULE_WORDS
+    for position, bit_type in enumerate(large.types):
+        words[position >> 4] |= int(bit_type) << (2 * (position & 15))
+    cases.append((10, schedule, words, "512 copied"))
+    return cases
 
 
 def harq_pass(name, log2n, k, slot, ebn0_db, seed):
@@ -192,7 +239,8 @@ def copied_values(case, slot, code):
 
 
 def corners(name, seed):
-    """One RPC tie, then two HARQ pairs in both slots with the extended code above.
+    """One RPC tie, then two HARQ pairs in both slots with the extended code above, then
+    a plain decode of nodes of two bits.
 
     The two pairs have different LLRs, so a copy-store rank that is never written
     reads the same stale value in both and fails one of them."""
@@ -227,7 +275,26 @@ def corners(name, seed):
     for slot in (0, 1):
         case.step("new", first_llr[slot], slot, *gen_cases.images(mother)[:2])
         case.step("retx", second_llr[slot], slot, *gen_cases.images(extended)[:2])
+
+    pairs = two_bit_nodes()
+    schedule, btype, found = gen_cases.images(pairs)
+    assert sum(1 for _, s, _, _ in found if s == 1) >= 16, found
+    case.step("plain", polar.random_llr(128, np.random.default_rng(seed + 1)), 0, schedule, btype)
     return case
+
+
+def two_bit_nodes():
+    """A plain N = 128 code whose first half splits down to nodes of two bits.
+
+    Groups of four positions F I F I and I I F I match no node of four, so they give
+    REP and RATE1 nodes of two bits, each followed by a g step at stage 1."""
+    types = np.full(128, polar.INFO, dtype=np.uint8)
+    for group in range(16):
+        first = 4 * group
+        types[first] = polar.FROZEN if group % 2 == 0 else polar.INFO
+        types[first + 2] = polar.FROZEN
+    types[64:72] = polar.FROZEN
+    return polar.Code(7, types)
 
 
 def whole_node(node_type):
