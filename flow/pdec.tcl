@@ -1,13 +1,13 @@
 # OUTLINE
 # Utilization is counted flat: the standard cells of both levels and the eleven macros over the top's core,
-# at 52% in a 1.4:1 rectangle. At 32 lanes synthesis gives 5,748 um2 of partition cells and 1,676 um2 of top
-# cells; at 64 lanes the routed cells with taps came to 1.20 and 1.41 times synthesis, so about 6,910 and
-# 2,360 um2. The macros take 10,868 um2 (six 64x256, two 256x32, one 128x64, two 64x64 register files). That is
-# 20,138 um2, so the core needs 20,138 / 0.52 = 38,727 um2: sqrt(1.4 x 38,727) = 232.8 um wide and
-# 232.8 / 1.4 = 166.3 um tall, 166.32 um in whole rows. The floorplan check measures the figure on the layout.
+# at 52% in a 1.4:1 rectangle. The outline was fixed at the RTL freeze of the 32-lane block from the routed
+# layouts of that RTL: 7,016 um2 of partition cells with taps, 2,412 um2 of top cells with taps and
+# 10,868 um2 of macros (six 64x256, two 256x32, one 128x64, two 64x64 register files), 20,296 um2 in all. The
+# core needs 20,296 / 0.52 = 39,031 um2: sqrt(1.4 x 39,031) = 233.8 um wide and 233.8 / 1.4 = 167.0 um tall,
+# 166.86 um in whole rows. The floorplan check measures the figure on the layout.
 set design pdec
-set core_width 232.8
-set core_height 166.32
+set core_width 233.8
+set core_height 166.86
 set core_margin 1.08
 set target_utilization 52
 

@@ -105,7 +105,7 @@ reason = "held status and window read data, copied by hclk only while the synchr
 [power]
 macro_mw.fakeram7_64x256 = 0.23
 
-# Bumps at 50 um pitch for each rail, in columns from x = 22.5 um, so that the west band and the 24 um east band
+# Bumps at 50 um pitch for each rail, in columns from x = 22.5 um, so that the west band and the 27.6 um east band
 # beside the partition each hold a column: VDD and VDD_DEC in rows from y = 37 um (VDD_DEC where the pad's centre
 # lies over the partition, VDD elsewhere), VSS in rows from y = 12 um, 25 um from the supply's pads along each
 # column. A pad whose centre lies within 8 um of the die's edge is left out. A bump feeds each M9 strap of its net
@@ -115,14 +115,14 @@ macro_mw.fakeram7_64x256 = 0.23
 # VDD_DEC and the second ones of VSS end inside the outline (VDD_DEC from y = 16.78 um, VSS from 23.03 um). A
 # VDD_DEC pad therefore feeds three straps, a VSS pad over the partition two where they reach its centre line,
 # and every other pad one or two.
-sources.VDD = [["M9", 17.58, 37], ["M9", 30.08, 37], ["M9", 17.58, 87], ["M9", 30.08, 87], ["M9", 17.58, 137], ["M9", 30.08, 137], ["M9", 217.58, 37], ["M9", 230.08, 37], ["M9", 217.58, 87], ["M9", 230.08, 87], ["M9", 217.58, 137], ["M9", 230.08, 137]]
+sources.VDD = [["M9", 17.58, 37], ["M9", 30.08, 37], ["M9", 217.58, 37], ["M9", 230.08, 37], ["M9", 17.58, 87], ["M9", 30.08, 87], ["M9", 217.58, 87], ["M9", 230.08, 87], ["M9", 17.58, 137], ["M9", 30.08, 137], ["M9", 217.58, 137], ["M9", 230.08, 137]]
 sources.VDD_DEC = [["M9", 67.58, 37], ["M9", 70.705, 37], ["M9", 80.08, 37], ["M9", 117.58, 37], ["M9", 120.705, 37], ["M9", 130.08, 37], ["M9", 167.58, 37], ["M9", 170.705, 37], ["M9", 180.08, 37], ["M9", 67.58, 87], ["M9", 70.705, 87], ["M9", 80.08, 87], ["M9", 117.58, 87], ["M9", 120.705, 87], ["M9", 130.08, 87], ["M9", 167.58, 87], ["M9", 170.705, 87], ["M9", 180.08, 87], ["M9", 67.58, 137], ["M9", 70.705, 137], ["M9", 80.08, 137], ["M9", 117.58, 137], ["M9", 120.705, 137], ["M9", 130.08, 137], ["M9", 167.58, 137], ["M9", 170.705, 137], ["M9", 180.08, 137]]
-sources.VSS = [["M9", 23.83, 12], ["M9", 73.83, 12], ["M9", 123.83, 12], ["M9", 173.83, 12], ["M9", 223.83, 12], ["M9", 23.83, 62], ["M9", 73.83, 62], ["M9", 76.955, 62], ["M9", 123.83, 62], ["M9", 126.955, 62], ["M9", 173.83, 62], ["M9", 176.955, 62], ["M9", 223.83, 62], ["M9", 23.83, 112], ["M9", 73.83, 112], ["M9", 76.955, 112], ["M9", 123.83, 112], ["M9", 126.955, 112], ["M9", 173.83, 112], ["M9", 176.955, 112], ["M9", 223.83, 112], ["M9", 23.83, 162], ["M9", 73.83, 162], ["M9", 123.83, 162], ["M9", 173.83, 162], ["M9", 223.83, 162]]
+sources.VSS = [["M9", 23.83, 12], ["M9", 73.83, 12], ["M9", 123.83, 12], ["M9", 173.83, 12], ["M9", 223.83, 12], ["M9", 23.83, 62], ["M9", 73.83, 62], ["M9", 76.955, 62], ["M9", 123.83, 62], ["M9", 126.955, 62], ["M9", 173.83, 62], ["M9", 176.955, 62], ["M9", 223.83, 62], ["M9", 23.83, 112], ["M9", 73.83, 112], ["M9", 76.955, 112], ["M9", 123.83, 112], ["M9", 126.955, 112], ["M9", 173.83, 112], ["M9", 176.955, 112], ["M9", 223.83, 112]]
 
 # GOALS
-# The outline is frozen at RTL freeze: a core of 235.6 x 168.2 um, sized from the cell and macro area measured
-# over both levels (20,620 um2) at 52%.
+# The outline is frozen at RTL freeze: a core of 233.82 x 166.86 um, sized from the cell and macro area measured
+# over both levels (20,296 um2) at 52%.
 [[goal]]
 figure = "core_area_um2"
-min = 39630
-max = 39631
+min = 39015
+max = 39016
