@@ -224,7 +224,7 @@ that matches the clamps in the RTL.
 
 Bumps. Each rail has its own bumps at a 50 um pitch over its region. The
 pads are 16 um, in columns from x = 22.5 um, with VDD and VDD_DEC in rows
-from y = 37 um and VSS in rows from y = 12 um, so a VSS row lies halfway
+from y = 35 um and VSS in rows from y = 10 um, so a VSS row lies halfway
 between two supply rows. A supply pad whose centre lies over the partition
 carries VDD_DEC, any other carries VDD, and no pad is centred within 8 um
 of the die's edge. The abstract's supply pins lie under these pads, on the

@@ -10,13 +10,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # BUMPS
 # The chip places one bump a rail every 50 um in columns from x = 22.5 um, VDD and VDD_DEC in rows from
-# y = 37 um and VSS in rows from y = 12 um, each a 16 um pad. A pad whose centre lies over the partition
+# y = 35 um and VSS in rows from y = 10 um, each a 16 um pad. A pad whose centre lies over the partition
 # carries VDD_DEC, any other supply pad VDD, and a pad centred within 8 um of the die's edge is left out.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_column 22.5
-set supply_row 37.0
-set ground_row 12.0
+set supply_row 35.0
+set ground_row 10.0
 set bump_clearance 8.0
 
 set die [$block getDieArea]

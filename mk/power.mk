@@ -22,15 +22,15 @@ check-bumps:
 # One copy has its first VDD_DEC bump moved 1 um north, another has lost its VSS line; each must fail and name it.
 check-bumps-case:
 	@mkdir -p $(BUMP_BUILD)
-	@sed 's/\["M9", 67.58, 37\]/["M9", 67.58, 38]/' $(BUMP_TOML) > $(BUMP_BUILD)/case_moved.toml
+	@sed 's/\["M9", 67.58, 35\]/["M9", 67.58, 36]/' $(BUMP_TOML) > $(BUMP_BUILD)/case_moved.toml
 	@sed '/^sources\.VSS = /d' $(BUMP_TOML) > $(BUMP_BUILD)/case_no_vss.toml
 	@for plant in moved no_vss; do \
 	  if cmp -s $(BUMP_TOML) $(BUMP_BUILD)/case_$$plant.toml; then echo "check-bumps-case planted nothing for $$plant"; exit 1; fi; \
 	  if $(MAKE) --no-print-directory check-bumps BUMP_TOML=$(BUMP_BUILD)/case_$$plant.toml BUMP_BUILD=$(BUMP_BUILD)/case_$$plant \
 	    > $(BUMP_BUILD)/case_$$plant.txt 2>&1; then echo "check-bumps passed with $$plant"; exit 1; fi; \
 	done
-	@grep -m 1 'BUMP SOURCES FAIL: VDD_DEC: missing \["M9", 67.58, 37\]' $(BUMP_BUILD)/case_moved.txt \
-	  && grep -m 1 'BUMP SOURCES FAIL: VDD_DEC: not derived \["M9", 67.58, 38\]' $(BUMP_BUILD)/case_moved.txt \
+	@grep -m 1 'BUMP SOURCES FAIL: VDD_DEC: missing \["M9", 67.58, 35\]' $(BUMP_BUILD)/case_moved.txt \
+	  && grep -m 1 'BUMP SOURCES FAIL: VDD_DEC: not derived \["M9", 67.58, 36\]' $(BUMP_BUILD)/case_moved.txt \
 	  || { echo "check-bumps failed without naming the moved bump"; exit 1; }
 	@grep -m 1 'BUMP SOURCES FAIL: VSS: no sources.VSS list' $(BUMP_BUILD)/case_no_vss.txt \
 	  || { echo "check-bumps failed without naming the missing VSS line"; exit 1; }

@@ -106,18 +106,18 @@ reason = "held status and window read data, copied by hclk only while the synchr
 macro_mw.fakeram7_64x256 = 0.23
 
 # Bumps at 50 um pitch for each rail, in columns from x = 22.5 um, so that the west band and the 27.6 um east band
-# beside the partition each hold a column: VDD and VDD_DEC in rows from y = 37 um (VDD_DEC where the pad's centre
-# lies over the partition, VDD elsewhere), VSS in rows from y = 12 um, 25 um from the supply's pads along each
-# column. A pad whose centre lies within 8 um of the die's edge is left out. A bump feeds each M9 strap of its net
+# beside the partition each hold a column: VDD and VDD_DEC in rows from y = 35 um (VDD_DEC where the pad's centre
+# lies over the partition, VDD elsewhere), VSS in rows from y = 10 um, 25 um from the supply's pads along each
+# column. The rows start 2 um lower than at 64 lanes, so that the 169 um die keeps its top row of ground pads. A pad whose centre lies within 8 um of the die's edge is left out. A bump feeds each M9 strap of its net
 # whose centre lies under its 16 um pad, on the pad's centre line. The mesh repeats every 12.5 um from 5.08 um
 # (VDD, and VDD_DEC over the partition) and from 11.33 um (VSS), as the top's power grid script draws it. Over the
 # partition each net has a second strap 3.125 um after the first (8.205 and 14.455 um), and the straps of
 # VDD_DEC and the second ones of VSS end inside the outline (VDD_DEC from y = 16.78 um, VSS from 23.03 um). A
 # VDD_DEC pad therefore feeds three straps, a VSS pad over the partition two where they reach its centre line,
 # and every other pad one or two.
-sources.VDD = [["M9", 17.58, 37], ["M9", 30.08, 37], ["M9", 217.58, 37], ["M9", 230.08, 37], ["M9", 17.58, 87], ["M9", 30.08, 87], ["M9", 217.58, 87], ["M9", 230.08, 87], ["M9", 17.58, 137], ["M9", 30.08, 137], ["M9", 217.58, 137], ["M9", 230.08, 137]]
-sources.VDD_DEC = [["M9", 67.58, 37], ["M9", 70.705, 37], ["M9", 80.08, 37], ["M9", 117.58, 37], ["M9", 120.705, 37], ["M9", 130.08, 37], ["M9", 167.58, 37], ["M9", 170.705, 37], ["M9", 180.08, 37], ["M9", 67.58, 87], ["M9", 70.705, 87], ["M9", 80.08, 87], ["M9", 117.58, 87], ["M9", 120.705, 87], ["M9", 130.08, 87], ["M9", 167.58, 87], ["M9", 170.705, 87], ["M9", 180.08, 87], ["M9", 67.58, 137], ["M9", 70.705, 137], ["M9", 80.08, 137], ["M9", 117.58, 137], ["M9", 120.705, 137], ["M9", 130.08, 137], ["M9", 167.58, 137], ["M9", 170.705, 137], ["M9", 180.08, 137]]
-sources.VSS = [["M9", 23.83, 12], ["M9", 73.83, 12], ["M9", 123.83, 12], ["M9", 173.83, 12], ["M9", 223.83, 12], ["M9", 23.83, 62], ["M9", 73.83, 62], ["M9", 76.955, 62], ["M9", 123.83, 62], ["M9", 126.955, 62], ["M9", 173.83, 62], ["M9", 176.955, 62], ["M9", 223.83, 62], ["M9", 23.83, 112], ["M9", 73.83, 112], ["M9", 76.955, 112], ["M9", 123.83, 112], ["M9", 126.955, 112], ["M9", 173.83, 112], ["M9", 176.955, 112], ["M9", 223.83, 112]]
+sources.VDD = [["M9", 17.58, 35], ["M9", 30.08, 35], ["M9", 217.58, 35], ["M9", 230.08, 35], ["M9", 17.58, 85], ["M9", 30.08, 85], ["M9", 217.58, 85], ["M9", 230.08, 85], ["M9", 17.58, 135], ["M9", 30.08, 135], ["M9", 217.58, 135], ["M9", 230.08, 135]]
+sources.VDD_DEC = [["M9", 67.58, 35], ["M9", 70.705, 35], ["M9", 80.08, 35], ["M9", 117.58, 35], ["M9", 120.705, 35], ["M9", 130.08, 35], ["M9", 167.58, 35], ["M9", 170.705, 35], ["M9", 180.08, 35], ["M9", 67.58, 85], ["M9", 70.705, 85], ["M9", 80.08, 85], ["M9", 117.58, 85], ["M9", 120.705, 85], ["M9", 130.08, 85], ["M9", 167.58, 85], ["M9", 170.705, 85], ["M9", 180.08, 85], ["M9", 67.58, 135], ["M9", 70.705, 135], ["M9", 80.08, 135], ["M9", 117.58, 135], ["M9", 120.705, 135], ["M9", 130.08, 135], ["M9", 167.58, 135], ["M9", 170.705, 135], ["M9", 180.08, 135]]
+sources.VSS = [["M9", 23.83, 10], ["M9", 73.83, 10], ["M9", 123.83, 10], ["M9", 173.83, 10], ["M9", 223.83, 10], ["M9", 23.83, 60], ["M9", 73.83, 60], ["M9", 76.955, 60], ["M9", 123.83, 60], ["M9", 126.955, 60], ["M9", 173.83, 60], ["M9", 176.955, 60], ["M9", 223.83, 60], ["M9", 23.83, 110], ["M9", 73.83, 110], ["M9", 76.955, 110], ["M9", 123.83, 110], ["M9", 126.955, 110], ["M9", 173.83, 110], ["M9", 176.955, 110], ["M9", 223.83, 110], ["M9", 23.83, 160], ["M9", 73.83, 160], ["M9", 123.83, 160], ["M9", 173.83, 160], ["M9", 223.83, 160]]
 
 # GOALS
 # The outline is frozen at RTL freeze: a core of 233.82 x 166.86 um, sized from the cell and macro area measured
