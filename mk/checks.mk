@@ -94,28 +94,39 @@ check-scan-case:
 	@echo "check-scan fails on the broken netlist, as it must"
 
 # POWER-OFF RUN
-# A failed first transmission is held, the block sleeps, the partition's registers and macro outputs go unknown
-# while the retransmission streams in, and the extended decode after the wake must match the reference model.
-# Each set is a list of design files: rtl is both RTL levels, mixed the top's synthesized netlist with the
-# partition's RTL, synth both synthesized netlists, final both latest routed netlists.
+# Two HARQ cases, a mother code of 1,024 and one of 64, each held over a power-off while its retransmission
+# and the other case's next codeword stream in and the extended decode's maps are written. The extended
+# decode after each wake must match the reference model. Each set is a list of design files: rtl is both RTL
+# levels, mixed the top's synthesized netlist with the partition's RTL, synth both synthesized netlists, final
+# both latest routed netlists, broken the routed top with one clamp removed and the routed partition.
 POWEROFF_BUILD := $(CHECKS_BUILD)/poweroff
-POWEROFF_CASE ?= harq_512
+POWEROFF_CASE ?= tests/cases/harq_1024
+POWEROFF_NEXT ?= $(POWEROFF_BUILD)/cases/harq_64
 POWEROFF_SETS ?= rtl mixed synth final
 POWEROFF_FAULT ?= none
-POWEROFF_TIMEOUT := 2400
+POWEROFF_CLAMP ?= chan_rd
+POWEROFF_TIMEOUT := 1800
 POWEROFF_REGISTERS := $(POWEROFF_BUILD)/core_registers.txt
+POWEROFF_FINAL_TOP = $(call latest_stage,pdec,.v,9)
+POWEROFF_FINAL_CORE = $(call latest_stage,pdec_core,.v,9)
 
 POWEROFF_FILES_rtl = $(CHECK_TOP_FILES)
 POWEROFF_FILES_mixed = $(FLOW_BUILD)/pdec/synth/pdec.v $(CHECK_CORE_FILES)
 POWEROFF_FILES_synth = $(FLOW_BUILD)/pdec/synth/pdec.v $(FLOW_BUILD)/pdec_core/synth/pdec_core.v
-POWEROFF_FILES_final = $(call latest_stage,pdec,.v,6) $(call latest_stage,pdec_core,.v,6)
+POWEROFF_FILES_final = $(POWEROFF_FINAL_TOP) $(POWEROFF_FINAL_CORE)
+POWEROFF_FILES_broken = $(if $(POWEROFF_FINAL_TOP),$(POWEROFF_BUILD)/broken/pdec.v) $(POWEROFF_FINAL_CORE)
 POWEROFF_LIST_rtl = +registers=$(POWEROFF_REGISTERS)
 POWEROFF_LIST_mixed = +registers=$(POWEROFF_REGISTERS)
 
 $(POWEROFF_REGISTERS): designs/pdec_core.json $(CHECK_CORE_FILES) $(CHECK_CORE_MODELS) $(CHECK_SCRIPTS)/rtl_registers.py
 	$(PYTHON) $(CHECK_SCRIPTS)/rtl_registers.py --top pdec_core --out $@ $(CHECK_CORE_MODELS) $(CHECK_CORE_FILES)
 
-check-poweroff: $(POWEROFF_REGISTERS)
+$(POWEROFF_BUILD)/cases/harq_64/meta.hex: $(CHECK_SCRIPTS)/poweroff_case.py model/gen_cases.py model/polar.py
+	$(PYTHON) $(CHECK_SCRIPTS)/poweroff_case.py --out $(POWEROFF_BUILD)/cases
+
+# A netlist partition has the outputs of its sequential cells and macros forced unknown while the rail is
+# off; the list is taken from the partition's netlist, the second file of the set.
+check-poweroff: $(POWEROFF_REGISTERS) $(POWEROFF_BUILD)/cases/harq_64/meta.hex
 	@failed=""; \
 	for set in $(POWEROFF_SETS); do \
 	  case $$set in \
@@ -123,23 +134,37 @@ check-poweroff: $(POWEROFF_REGISTERS)
 	    mixed) files="$(POWEROFF_FILES_mixed)"; list="$(POWEROFF_LIST_mixed)";; \
 	    synth) files="$(POWEROFF_FILES_synth)"; list="";; \
 	    final) files="$(POWEROFF_FILES_final)"; list="";; \
+	    broken) files="$(POWEROFF_FILES_broken)"; list="";; \
 	    *) echo "unknown set $$set"; exit 1;; \
 	  esac; \
-	  echo "== $$set: $$files" | cut -c1-160; \
-	  if [ "$$set" = final ] && [ $$(echo $$files | wc -w) -ne 2 ]; then \
+	  echo "== $$set: $$files" | cut -c1-200; \
+	  if { [ "$$set" = final ] || [ "$$set" = broken ]; } && [ $$(echo $$files | wc -w) -ne 2 ]; then \
 	    echo "POWEROFF FAIL: no routed netlist of both levels"; failed="$$failed $$set"; continue; fi; \
-	  $(CHECK_SCRIPTS)/run_poweroff.sh $(POWEROFF_BUILD)/$$set $(POWEROFF_CASE) $(POWEROFF_TIMEOUT) \
-	    +fault=$(POWEROFF_FAULT) $$list -- $$files || failed="$$failed $$set"; \
+	  if [ -z "$$list" ]; then \
+	    mkdir -p $(POWEROFF_BUILD)/$$set; \
+	    $(PYTHON) $(CHECK_SCRIPTS)/poweroff_nodes.py --netlist $$(echo $$files | cut -d' ' -f2) \
+	      --cells $(CHECK_CELLS) --macros sim/models --out $(POWEROFF_BUILD)/$$set/nodes.txt \
+	      || { failed="$$failed $$set"; continue; }; \
+	    list="+nodes=$(POWEROFF_BUILD)/$$set/nodes.txt"; \
+	  fi; \
+	  $(CHECK_SCRIPTS)/run_poweroff.sh $(POWEROFF_BUILD)/$$set $(POWEROFF_TIMEOUT) +case=$(POWEROFF_CASE) \
+	    +next=$(POWEROFF_NEXT) +fault=$(POWEROFF_FAULT) $$list -- $$files || failed="$$failed $$set"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-poweroff: FAIL in$$failed"; exit 1; fi; \
 	echo "check-poweroff: PASS ($(POWEROFF_SETS))"
 
-# A power controller that removes the rail as soon as it raises the request, before the clamps are set.
+# The routed top with the clamp of the partition's chan_rd output replaced by a buffer must fail on an unknown
+# output while the rail is off.
 check-poweroff-case:
-	@if $(MAKE) --no-print-directory check-poweroff POWEROFF_SETS=mixed POWEROFF_FAULT=early_off \
-	  > $(CHECKS_BUILD)/poweroff_early_off.txt 2>&1; then echo "check-poweroff passed an early power-off"; exit 1; fi
-	@grep -m 3 'POWEROFF FAIL' $(CHECKS_BUILD)/poweroff_early_off.txt
-	@echo "check-poweroff fails on an early power-off, as it must"
+	@test -n "$(POWEROFF_FINAL_TOP)" || { echo "check-poweroff-case: no routed top netlist"; exit 1; }
+	@$(PYTHON) $(CHECK_SCRIPTS)/break_clamp.py --netlist $(POWEROFF_FINAL_TOP) --pin $(POWEROFF_CLAMP) \
+	  --out $(POWEROFF_BUILD)/broken/pdec.v
+	@if $(MAKE) --no-print-directory check-poweroff POWEROFF_SETS=broken > $(CHECKS_BUILD)/poweroff_broken.txt 2>&1; \
+	  then echo "check-poweroff passed a netlist without the clamp of $(POWEROFF_CLAMP)"; exit 1; fi
+	@grep -q 'POWEROFF FAIL: .* unknown output with the rail off' $(CHECKS_BUILD)/poweroff_broken.txt \
+	  || { tail -5 $(CHECKS_BUILD)/poweroff_broken.txt; echo "check-poweroff failed without naming an unknown output"; exit 1; }
+	@grep -m 3 'POWEROFF FAIL' $(CHECKS_BUILD)/poweroff_broken.txt
+	@echo "check-poweroff fails on the routed top without the clamp of $(POWEROFF_CLAMP), as it must"
 
 # POWER INTENT ON THE LAYOUT
 # The supply crossings that the layout tool finds in the routed top with the design's UPF, judged with the routed

@@ -1,9 +1,8 @@
 #!/bin/bash
 set -u
 out=$1
-case_name=$2
-limit=$3
-shift 3
+limit=$2
+shift 2
 plusargs=()
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do
   plusargs+=("$1")
@@ -37,10 +36,15 @@ if [ $status -ne 0 ] || [ ! -f "$out/sim.vvp" ]; then
 fi
 
 # RUN
+# The macro models are named to the bench, which fills those outside the core at power-up.
+macros=$(cd "$root/sim/models" && ls *.sv | sed 's/\.sv$//' | tr '\n' ',')
 cd "$root"
-timeout "$limit" vvp -n -M "$out" -m power_off "$out/sim.vvp" +case="$case_name" "${plusargs[@]}" > "$out/run.log" 2>&1
+started=$(date +%s)
+# Line-buffered, so that the log holds every line up to a time-out.
+timeout "$limit" stdbuf -oL vvp -n -M "$out" -m power_off "$out/sim.vvp" +macros="$macros" "${plusargs[@]}" > "$out/run.log" 2>&1
 status=$?
 grep -E '^POWEROFF' "$out/run.log"
+echo "POWEROFF run time $(( $(date +%s) - started )) s"
 if [ $status -eq 124 ]; then
   echo "POWEROFF FAIL: time-out after $limit s"
   exit 1
