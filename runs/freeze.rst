@@ -31,8 +31,53 @@ of zero, its stall on a stage-0 write into the pair that a memory read needs, an
 straight to a node (``pdec_issue``); partial-sum leaves at stage 1 (``pdec_psum``); the schedule check for a
 head node larger than the code or an oversized non-rate-0 node, and the copy check's stop on an error
 (``pdec_seq``); the cycle counter held at its saturated value and a queue pop and push with both entries full
-(``pdec_ctrl``); and a finished frame with both buffer halves full (``pdec_out``). None of these has a
-directed test yet.
+(``pdec_ctrl``); and a finished frame with both buffer halves full (``pdec_out``).
+
+The four ``pdec_issue`` branches wait for the issue unit's rewrite. For the other six, the table gives the
+bench run that reaches each one through the ports, or the reason why none can. Lines are those of the RTL at
+commit ``eec8846``.
+
+.. list-table:: Uncovered branches outside the issue unit
+   :header-rows: 1
+   :widths: 30 70
+
+   * - branch
+     - directed test or reason
+   * - ``pdec_psum.sv:73``, leaves of a stage-1 node
+     - ``+test=harq``, last decode of ``tb_corners``: a plain N = 128 code whose first half splits into
+       REP and RATE1 nodes of two bits, each followed by a g step at stage 1.
+   * - ``pdec_seq.sv:268``, node longer than the code or oversized for its type
+     - ``+test=sched_error``: a RATE0 node of 128 in an N = 64 decode, and a RATE1 node of 128 and a
+       RATE0 node of 128 with ``pc`` set after the first half of an N = 256 decode. Each stops with
+       ``SCHED_ERR`` and sends the bits gathered before it.
+   * - ``pdec_seq.sv:677``, node check stops the decode
+     - ``+test=sched_error``: ``pc`` set on a node without a PC-frozen bit, and a 513th copied bit in an
+       N = 1,024 decode.
+   * - ``pdec_ctrl.sv:237``, cycle counter held at 65,535
+     - ``+test=power,wake_reset``: a sleep of 27,000 ``hclk`` cycles (66,355 ``clk_dec`` cycles) between
+       two decodes of one codeword, whose ``DEC_CYCLES`` must agree. The held value itself never reaches
+       the ports, because the counter restarts at each launch and is copied to ``DEC_CYCLES`` only by a
+       buffer write of that decode.
+   * - ``pdec_ctrl.sv:338``, load queue popped and pushed with both entries full
+     - ``+test=config``: a third load command against the active codeword's last beat, sent one cycle
+       later at each step until the command is refused twice. On the way the command reaches the queue
+       in the cycle that the last row is written, and is taken.
+   * - ``pdec_out.sv:86``, frame finished with both halves queued
+     - Unreachable. Both entries of the frame queue valid means that both buffer halves hold finished
+       frames whose last beats have not been taken, so both halves are reserved. A decode is launched
+       only on a free half, so no decode is running and no frame can finish in that cycle.
+
+We ran the top's sign-off with lock, design, bench and coverage only, on the 32-lane RTL before and after
+these tests. The five branches left are the four of ``pdec_issue`` and the one of ``pdec_out``.
+
+======================  =========================  =========================
+figure                  commit ``c6c84b8``         commit ``eec8846``
+======================  =========================  =========================
+bench runs              12 of 12 pass              12 of 12 pass
+line coverage           98.90% (1,791 of 1,811)    99.45% (1,801 of 1,811)
+branch coverage         98.81% (832 of 842)        99.41% (837 of 842)
+RTL simulation, total   6.0 s                      7.0 s
+======================  =========================  =========================
 
 Cell area and the outline
 -------------------------
