@@ -158,8 +158,8 @@
     expect_status(32'h1 << ST_HELD, 32'h0, "no hold after the corner decodes");
 
     // ties of the SPC2, PCR and RPC rules inside real decodes, each decode's DEC_CYCLES
-    // against the cycle model, the last one with small rate-0 nodes
-    for (int i = 0; i < 4; i++) begin
+    // against the cycle model, then small rate-0 nodes and a rate-0 first half
+    for (int i = 0; i < 5; i++) begin
       run_steps('{nodes + i}, '{steps[nodes + i].slot}, 1'b0, 1);
       expect_cycles(nodes + i);
     end

@@ -373,6 +373,13 @@ def nodes(name, seed):
     schedule, btype, found = gen_cases.images(small)
     assert sum(1 for node_type, s, _, _ in found if node_type == polar.RATE0 and s <= polar.MAX_S) >= 2
     case.step("plain", polar.random_llr(256, rng), 1, schedule, btype)
+
+    # a first node of rate 0 that covers the whole first half, so the walk goes straight to it
+    frozen_half = polar.Code(7, np.full(128, polar.INFO, dtype=np.uint8))
+    frozen_half.types[:64] = polar.FROZEN
+    schedule, btype, found = gen_cases.images(frozen_half)
+    assert found[0][:2] == (polar.RATE0, 6), found
+    case.step("plain", polar.random_llr(128, np.random.default_rng(seed + 2)), 0, schedule, btype)
     case.cycles = [decode_cycles(case, step) for step in range(len(case.records))]
     return case
 
