@@ -260,7 +260,9 @@ No port takes a transfer while the logic behind it is in reset:
   ``htrans`` at IDLE while ``hresetn`` is low. An address phase taken while the internal hclk reset is
   still active (the first two ``hclk`` edges after the pin is sampled high) gets wait states and is
   carried out once the internal reset has ended. An access in the first cycle after the pin rises is
-  therefore served normally, with two or three more wait states.
+  therefore served normally, with two or three more wait states. This needs a low pulse on ``hresetn`` of
+  at least two ``hclk`` cycles: after a one-cycle pulse the internal reset begins only after the pin has
+  risen, and a write taken in the first cycle after it is lost.
 - Commands and window accesses get ERROR while ``STATUS.DEC_RESET`` is 1. That bit falls two or three
   ``hclk`` cycles after the internal clk_dec reset ends, at most about 19 ns after ``rst_dec_n`` is
   sampled high.
@@ -621,7 +623,7 @@ firmware has announced.
 
 The loader keeps a queue of two load commands in clk_dec: the active one and
 one waiting. A command becomes active when the codeword of the previous one
-has been taken or dropped. The loader then checks it in every cycle until it
+has been written into the channel memory or dropped. The loader then checks it in every cycle until it
 is accepted or refused:
 
 - a plain or new command whose slot is held is refused;
@@ -652,9 +654,14 @@ has been taken the next command becomes active.
 
 A load command that arrives while two are queued is refused with
 ``LOAD_ERR`` and is not queued. With no queue entry its codeword cannot be
-dropped, so the next command written takes it. Firmware must therefore keep
-at most two load commands whose codewords have not been fully sent
-(``LOAD_ACTIVE`` and ``LOAD_QUEUED`` show the queue).
+dropped, so the next command written takes it. A command leaves the queue
+when the last row of its codeword has been written into the channel memory,
+not when its last beat is taken: the loader's rows wait while the core reads
+the channel, so the last row can follow the last beat by tens of cycles.
+Firmware must therefore keep at most two load commands whose codewords have
+not been fully written, and sees this in ``LOAD_ACTIVE`` and
+``LOAD_QUEUED``; a third command written as soon as the previous codeword's
+last beat has been sent can be refused.
 
 Beats are taken on each ``clk_dec`` edge with ``llr_valid`` and ``llr_ready``
 both high. ``llr_ready`` may be high without ``llr_valid`` and may fall at
