@@ -243,7 +243,7 @@ results are of the 64-lane block. No 32-lane layout is recorded yet.
        assertion in the sequencer checks that the acknowledge falls only
        with the clamps open and the core reset released.
      - the wake-reset run of the top testbench, tb/pdec_tb.sv run
-       +test=wake_reset (not yet written); model/murphi/pdec_messages.m
+       +test=power,wake_reset; model/murphi/pdec_messages.m
        and pdec_pipeline.m (counterexample M10)
    * - L1
      - 32-lane cycle estimate keeps the narrow steps at their 64-lane cost

@@ -301,7 +301,7 @@ directed testbench run.
        modem drops the request, and as the low request reaches clk_dec, rst_dec_n reloads the
        acknowledge from it. It falls with the clamps set and the core in reset. A reset at a later
        cycle of the wake, before the clamps open, does the same.
-     - ``wake_reset``, the wake-reset run of the top testbench (not yet written): ``rst_dec_n`` and
+     - ``wake_reset``, the wake-reset run of the top testbench (``+test=power,wake_reset``): ``rst_dec_n`` and
        ``hresetn``, alone and together, at each cycle of a wake. Check that ``pwr_sleep_ack`` falls only
        after a whole wake, except after a reset of both domains.
    * - C1

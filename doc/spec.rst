@@ -883,20 +883,20 @@ with 5% OCV, and hold is also checked at FF.
      - sign-off timing and crossings
    * - ``clk_dec`` insertion delay
      - at most 350 ps over both levels, SS with late derate
-     - flat clock script, not yet written
+     - ``make flat-clock``
    * - ``clk_dec`` skew
      - at most 80 ps over every clk_dec register of both levels
-     - flat clock script, not yet written
+     - ``make flat-clock``
    * - SLVT cells
      - at most 25% of cells
-     - cell-mix script, not yet written
+     - ``make check-slvt``
    * - static IR drop
      - 3% at 1.25 times workload power, so 2.4% at 1.0 (VDD_DEC 0.6%
        partition and 1.8% top, VDD 1.8%, VSS as VDD_DEC)
      - sign-off ir at each level
    * - utilization
      - 52% of the die, counted flat over both levels
-     - scripts/check_floorplan.py (per level so far)
+     - scripts/check_floorplan.py, flat over both levels at the top
    * - outline
      - 1.4:1 rectangle, LLRs west, decoded stream east, AHB-Lite and
        handshake north, clock mid-south
