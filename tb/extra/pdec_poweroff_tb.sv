@@ -364,6 +364,8 @@ module pdec_poweroff_tb;
     checked++;
   endtask
 
+  // The callers give 10 us, about ten times the longest decode, so that a block that never finishes fails
+  // with a message well inside the run's time-out.
   task automatic wait_frame(input int count, input real limit_ns, input string what);
     real start;
     start = $realtime;
@@ -549,7 +551,7 @@ module pdec_poweroff_tb;
     logic [31:0] value;
     write_maps(c, 0, 1'b0);
     start_decode(c, 0, slot);
-    wait_frame(frames + 1, 40000.0, {case_dir[c], " first transmission"});
+    wait_frame(frames + 1, 10000.0, {case_dir[c], " first transmission"});
     check_frame(c, 0);
     wait_status(32'h0000_00C3, 32'h0000_0040 | (32'(slot) << 7), 2000.0, "slot not held after the failed decode");
     reg_read(REG_IRQ_STATUS, value);
@@ -593,7 +595,7 @@ module pdec_poweroff_tb;
   task automatic extended_decode(input int c, input int slot);
     logic [31:0] value;
     start_decode(c, 1, slot);
-    wait_frame(frames + 1, 60000.0, {case_dir[c], " extended decode"});
+    wait_frame(frames + 1, 10000.0, {case_dir[c], " extended decode"});
     check_frame(c, 1);
     wait_status(32'h0000_0049, 32'h0, 2000.0, "hold not released after the extended decode");
     reg_read(REG_RESULT, value);
@@ -685,7 +687,7 @@ module pdec_poweroff_tb;
 
   // WATCHDOG
   initial begin
-    #400us;
+    #100us;
     $display("POWEROFF FAIL: watchdog expired");
     $error("watchdog expired");
     $finish;
