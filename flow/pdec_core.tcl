@@ -11,20 +11,29 @@ set core_margin 1.08
 set target_density 61
 
 # MACROS
-# Each entry: instance pattern, corner or edge place, orientation. Pins of a fakeram lie on its west edge, so MY
-# turns them east. The internal-LLR macros are {pair, right} = 0 to 3: pair 0 across the north, pair 1 across
-# the south, left macros west. The two partial-sum register files stand in the middle of the north and south
-# edges, their pins facing the centre of the array.
+# Each entry: instance pattern, corner or edge place (or {x y} from the core's corner), orientation. Pins of a
+# fakeram lie on its west edge, so MY turns them east. The internal-LLR macros are {pair, right} = 0 to 3: pair 0
+# across the north, pair 1 across the south, left macros west. The two partial-sum register files stand by the
+# middle of the north and south edges, their pins facing the centre of the array. Each draws about 7.7 mA a
+# rail, so each spans one M7 strap of each net: the 32-lane outline first put the ground straps just beyond
+# both edges of each file, and its drop read 0.63% of ground against the partition's 0.6%.
+set m7_pitch 10.8
+set m7_offset 3.0
+set register_file_width 8.36
+set register_file_height 28.0
+set register_file_step [expr {round(($core_width / 2 - $m7_offset - $m7_pitch / 4) / $m7_pitch)}]
+set register_file_north_x [expr {$m7_offset - 1.3 + $m7_pitch * ($register_file_step - 1)}]
+set register_file_south_x [expr {$m7_offset - 1.3 + $m7_pitch * $register_file_step}]
 set macro_masters {fakeram7_64x256 fakeregfile_64x64}
 set block_views {}
-set macro_places {
-  {u_llr_mem.g_macro?0?.* north_west MY}
-  {u_llr_mem.g_macro?1?.* north_east R0}
-  {u_llr_mem.g_macro?2?.* south_west MY}
-  {u_llr_mem.g_macro?3?.* south_east R0}
-  {u_psum.u_rf0.* north_middle MY}
-  {u_psum.u_rf1.* south_middle R0}
-}
+set macro_places [list \
+  {u_llr_mem.g_macro?0?.* north_west MY} \
+  {u_llr_mem.g_macro?1?.* north_east R0} \
+  {u_llr_mem.g_macro?2?.* south_west MY} \
+  {u_llr_mem.g_macro?3?.* south_east R0} \
+  [list u_psum.u_rf0.* [list $register_file_north_x [expr {$core_height - $register_file_height}]] MY] \
+  [list u_psum.u_rf1.* [list $register_file_south_x 0.0] R0] \
+]
 
 # KEEP-OUTS
 # A hard halo keeps rows off the macro's edges; the band in front of its pins keeps logic out through

@@ -15,7 +15,7 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
