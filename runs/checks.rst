@@ -9,7 +9,8 @@ are in ``scripts/sim/`` and the benches in ``tb/extra/``.
 
 The figures below come from the netlists and layouts under ``build/flow`` at commit ``41b2c42``: the
 synthesized netlists of both levels and the routed stage ``10_final`` of both levels (run 33 of the
-partition, run 34 of the top in ``runs/table.rst``).
+partition, run 34 of the top in ``runs/table.rst``). Those are the 64-lane layouts; the checks on the 32-lane layouts are
+part of ``make signoff``, whose summary ``runs/release-1.0.rst`` gives.
 
 Results
 -------
@@ -113,55 +114,10 @@ shift 1,135 on, where that flop's unknown functional value reaches ``scan_out``.
 Power-off run
 -------------
 
-``tb/extra/pdec_poweroff_tb.sv`` plays firmware and the power controller, in Icarus 13, on case
-``harq_512`` by default (``POWEROFF_CASE``):
-
-1. After both resets the block wakes by itself. The bench writes the first transmission's maps, a new
-   load command and the decode of N = 512 with ``UPPER`` = 1, and streams the LLRs.
-2. The frame must match the model's words and fail its CRC, and the slot must be held with ``HOLD``.
-3. The bench raises ``pwr_sleep_req``, waits for ``pwr_sleep_ack`` and takes the rail down: every register
-   and memory word inside ``u_core`` and every macro model output there is made unknown, again every 500
-   ns while the rail is off.
-4. While the rail is off it writes the extended decode's maps, the retransmission load command and the N
-   retransmitted LLRs, and waits for ``SLOT_LOADED``. Every output of the block is judged 10 ps after each
-   edge of its clock: the stream controls, ``scan_out``, ``hreadyout``, ``hresp``, ``irq``,
-   ``pwr_sleep_ack`` and ``hrdata`` must be known, and ``dec_data`` must be known with ``dec_valid``.
-5. The rail comes back, the request falls, and after the acknowledge falls and ``POWER`` reads AWAKE the
-   bench starts the extended decode (N = 1,024, ``HARQ`` = 1). Its frame must be bit-exact against the
-   model's expected words with ``dec_crc_ok`` = 1, and the hold must be released.
-
-The method of making state unknown is a small VPI task (``scripts/sim/power_off.c``) that walks the
-hierarchy below ``u_core`` at run time. A variable becomes X by a deposit, as a memory word does. A kit
-cell keeps its state in a primitive, which no task can write, so the task toggles the cell's timing-check
-notifier and the cell's own table drives its state to X. For an RTL partition it takes only the registers
-and clocked memories that ``scripts/sim/rtl_registers.py`` lists from an elaboration of the partition
-(Yosys, 247 names, all found). A first version took every variable, and the extended decode then came out
-partly unknown: outputs of combinational processes whose inputs do not change keep the X in Icarus, which
-no real circuit does.
-
-========  =======================================================  ================================
-set       design files                                             state made unknown at power-off
-========  =======================================================  ================================
-rtl       both RTL levels                                          registers and memories of u_core
-mixed     top's synthesized netlist, partition's RTL               213 variables, 527 memory words
-synth     both synthesized netlists                                9,083 flops, 384 words, 6 outputs
-final     both routed netlists (``10_final.v``)                    9,083 flops, 384 words, 6 outputs
-========  =======================================================  ================================
-
-In the three sets that run, both frames were bit-exact (4 words each, ``dec_crc_ok`` 0 then 1), every
-output stayed known for the 2,613 clk_dec edges with the rail off, and all 132 observed core output bits
-were unknown when the rail went off. ``dec_data`` reads unknown whenever ``dec_valid`` is low, with the
-rail on (2,079 edges) as well as off (2,613), because the output register shows buffer words that were
-never written. We therefore judge it with ``dec_valid`` only.
-
-The bench drives ``hready`` as 1 whenever ``hreadyout`` is not 0. Fed straight back, the unknown
-``hreadyout`` of a netlist at power-up kept itself unknown through the reset, since the gates of the
-synchronous reset cannot mask an unknown ``hready``. Icarus 13 also returns 1 for ``$isunknown`` of a
-concatenation whose bits are all known, so the bench reduces the bits instead.
-
-The check was seen to fail with ``POWEROFF_FAULT=early_off``, a power controller that takes the rail down
-as soon as it raises the request, before the clamps are set: ``dec_valid``, ``dec_last``, ``dec_crc_ok``
-and ``pwr_sleep_ack`` become unknown. ``make check-poweroff-case`` repeats it on the mixed set.
+The power-off run was rebuilt on the routed netlists with forced nodes, two HARQ cases, traffic on the
+always-on side and a removed clamp; ``runs/poweroff.rst`` records it. The description that stood here, of
+the first version on ``harq_512`` with deposits every 500 ns, no longer holds for the ``synth`` and
+``final`` sets; the ``rtl`` and ``mixed`` sets still make state unknown by deposits.
 
 Power intent on the routed top
 ------------------------------
