@@ -29,6 +29,16 @@ foreach term [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Later repair may remove an input's port buffer and rebuffer the port's net, leaving the port to meet logic
+# beside the new buffer (llr_data[1] and [2] fed an OR4 so in the first 32-lane top), so each input's port
+# buffer is kept. Repair buffers behind it where it needs more drive. Clocks are left free for the tree.
+foreach port [all_inputs -no_clocks] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  foreach pin [$net getITerms] {
+    [$pin getInst] setDoNotTouch 1
+  }
+}
+
 # ELECTRICAL REPAIR
 # Slew, capacitance and fanout first, on wires estimated from the global placement. The scan enable and the
 # test mode are constant in both modes by case analysis, which hides their nets' slews from repair (unbuffered,

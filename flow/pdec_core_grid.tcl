@@ -32,9 +32,11 @@ add_pdn_connect -grid macro_grid -layers {M5 M6}
 # REGISTER-FILE GRID
 # A register file draws about 7.7 mA a rail through 18 M4 bars, and on the SRAMs' straps it dropped 7 mV (1.0%)
 # against the partition's 0.6%; straps of 0.216 um at 1.35 um left 4.3 mV (0.61%), most of it in the vias
-# from the bars to M5. Straps at 0.81 um give each bar about ten vias a rail.
+# from the bars to M5. The straps are as narrow as the SRAMs' and 0.54 um apart, about fifteen two-cut vias a
+# bar and rail: wider straps got vias with M4 pads as tall as the bars (96 nm), which the deck's M4.W.3 rule
+# flags in the top's layout, where the register file is no black box of its own.
 define_pdn_grid -name register_file_grid -macro -cells [lsearch -all -inline $macro_masters fakeregfile*] -grid_over_boundary
-add_pdn_stripe -grid register_file_grid -layer M5 -width 0.216 -pitch 0.81 -offset 0.3
+add_pdn_stripe -grid register_file_grid -layer M5 -width 0.12 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid register_file_grid -layers {M4 M5}
 add_pdn_connect -grid register_file_grid -layers {M5 M6}
 
