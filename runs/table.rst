@@ -59,6 +59,20 @@ Run   Level       Stage reached                        WNS (ps)   TNS (ps)   Hol
 35    pdec        sign-off, whole: pass, with the      +46.9      0          +12.3      0         0      30,390 (77%)        route.rst
                   lengths run's STREAM_ERR check
 36    pdec_core   sign-off, whole: pass                +42.1      0          +13.3      0         0      14,199 (61%)        route.rst
+37    pdec_core   32 lanes: final, GDS                 +18.8      0          +11.6      0         0      13,709 (62%)        lanes.rst
+38    pdec        32 lanes: final, GDS                 +67.9      0          +11.3      0         0      29,420 (76%)        lanes.rst
+39    pdec        final, handshake fix, x4 gate        +48.3      0          +10.2      0         0      n/a                 lanes.rst
+40    pdec        final on the frozen outline          +49.8      0          +12.7      0         0      29,429 (75%)        lanes.rst
+41    pdec        IR on run 40: VSS 1.955% fails       n/a        n/a        n/a        n/a       n/a    n/a                 lanes.rst
+42    pdec        IR on run 40, bump rows 2 um lower   n/a        n/a        n/a        n/a       n/a    n/a                 lanes.rst
+43    pdec_core   sign-off, whole: IR (VSS 0.628%)     +34.6      0          +10.7      0         0      13,709 (62%)        lanes.rst
+                  and record fail
+44    pdec_core   final, register files under M7       +21.2      0          +9.9       0         0      13,718 (62%)        lanes.rst
+                  straps; IR 0.474% passes
+45    pdec        sign-off, whole: port buffers, DRC   +57.1      0          +12.1      0         0      29,429 (75%)        lanes.rst
+                  M4.W.3, levels and record fail
+46    both        final, port buffers kept             +40.1      0          +7.4       0         0      n/a                 lanes.rst
+47    pdec_core   final, register-file straps 0.12 um  +56.2      0          +10.3      0         0      n/a                 lanes.rst
 ====  ==========  ===================================  =========  =========  =========  ========  =====  ==================  =================
 
 Runs 2 to 4 placed earlier versions of the node unit; runs 5 to 8 the RTL as integrated for these
@@ -71,7 +85,9 @@ changed, and the last placements before the routed runs 16 and 18 gave +46.3 ps 
 into the quarter kept for detailed routing. Run 16's tree put the partition's registers and SRAMs at 186
 to 217 ps (30.7 ps of skew), and run 18's the top's clk_dec registers and SRAMs at 293 to 328 ps.
 
-Runs 19, 25, 26, 28 to 30 and 32 to 36 give sign-off's own worst setup and hold over its modes and corners.
+Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45 and 46 give sign-off's own worst setup and hold over its modes
+and corners (46 by a run of the electrical and slack checks, at the top); the others give the flow's own, on
+the layout tool's extraction. Runs 37 on build the 32-lane block.
 Run 30 judged the partition's layout as a clean build gives it (the same DEF as run 28); runs 32 and 33
 were needed again because the flow had written the partition's GDS anew, with the same content. Run 31's
 sign-off run was stopped once the power-intent check had found the lost clamps; its figures are the
