@@ -136,8 +136,9 @@ module pdec_power_seq
   end
 
   // Outside a reset of both domains the acknowledge falls only with the clamps open and the core reset released.
+  // The pins join the guard, because the synchronisers' own state before the first reset says nothing.
   always_ff @(posedge clk) begin
-    if (rst_n || bus_rst_sync_n) begin
+    if ((rst_n && rst_pin_n) || (bus_rst_sync_n && bus_rst_pin_n)) begin
       ack_falls_awake: assert (!(pwr_ack && !ack_next) || (!isolate_q && reset_release_q));
     end
   end
