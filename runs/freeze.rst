@@ -1,41 +1,56 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``fa941be`` ("Hold the core in reset from the first edge that samples
-rst_dec_n low"): ``rtl/`` has not changed since. From here on an RTL change needs a reason from a report,
-a review finding or a failing test, named in its commit message and in ``doc/design_review.rst`` where a
-finding gives it.
+The RTL is frozen at commit ``295eda5`` ("Drive the partition's clock pin from an x4 clock gate"), the
+32-lane block with the handshake fix of ``e429e3c``. Since then ``rtl/`` changed once, in ``f26c393``, which
+adds the reset pins to the guard of one assertion after a sign-off gate-level run from an all-ones start
+failed on it; no netlist changes. From here on an RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit message and in ``doc/design_review.rst`` where a finding gives it.
+The 64-lane block was frozen before at ``fa941be`` and signed off (runs 35 and 36); its record is in the
+history of this file.
 
 What the frozen RTL was judged by
 ---------------------------------
 
-Each figure below names the run that gave it.
+The figures are those of the release run, ``make signoff`` on a clean clone (``runs/release-1.0.rst``).
 
 ================================  =====================================  ===================================
 Item                              Figure                                 Run
 ================================  =====================================  ===================================
-whole sign-off, partition         SIGNOFF PASS                           run 36, ``build/signoff/pdec_core``
-whole sign-off, top               SIGNOFF PASS                           run 35, ``build/signoff/pdec.full6``
-bench                             16 of 16 items, 762 cycles (850)       runs 36 and 35
-line coverage                     98.95% partition, 98.88% top (90%)     runs 36 and 35
-branch coverage                   98.60% partition, 98.78% top (90%)     runs 36 and 35
-mutants, all / control            28/30, 17/20 partition; 29/30, 18/20   runs 36 and 35
+bench                             16 of 16 items, 1,097 cycles (1,200)   both levels' whole runs
+line coverage                     99.63% partition, 99.56% top (90%)     both levels' whole runs
+branch coverage                   99.42% partition, 99.52% top (90%)     both levels' whole runs
+mutants, all / control            28/30, 16/20 partition; 28/30, 18/20   both levels' whole runs
                                   top (bars 85%, 70%)
-gate-level simulation             20 of 20 runs partition, 24 of 24 top  runs 36 and 35
+gate-level simulation             20 of 20 runs partition, 24 of 24 top  both levels' whole runs
 ================================  =====================================  ===================================
 
-Coverage is part of ``make test`` from this point: the sign-off's coverage check runs beside the bench at
-both levels, and no line or branch is excluded. The ten branches that the top's run leaves uncovered (the
-twenty uncovered lines lie behind them) are: the issue unit's row order B and its default order at a row count
-of zero, its stall on a stage-0 write into the pair that a memory read needs, and a walk step whose set-up leads
-straight to a node (``pdec_issue``); partial-sum leaves at stage 1 (``pdec_psum``); the schedule check for a
-head node larger than the code or an oversized non-rate-0 node, and the copy check's stop on an error
-(``pdec_seq``); the cycle counter held at its saturated value and a queue pop and push with both entries full
-(``pdec_ctrl``); and a finished frame with both buffer halves full (``pdec_out``).
+Coverage is part of ``make test``: the sign-off's coverage check runs beside the bench at both levels, and
+no line or branch is excluded. The branches that stay uncovered are listed below.
 
-The four ``pdec_issue`` branches wait for the issue unit's rewrite. For the other six, the table gives the
-bench run that reaches each one through the ports, or the reason why none can. Lines are those of the RTL at
-commit ``eec8846``.
+For each branch the table gives the bench run that reaches it through the ports, or the reason why none can.
+Lines are those of the RTL at commit ``eec8846``, whose ``rtl/`` is the frozen one.
+
+.. list-table:: Uncovered branches of the issue unit
+   :header-rows: 1
+   :widths: 30 70
+
+   * - branch
+     - directed test or reason
+   * - ``pdec_issue.sv:142``, row order B at a row count of zero
+     - Unreachable. A step's first row is set when the step starts (``start_step``); ``order_row`` is only
+       asked for the row of the next count, which is at least 1.
+   * - ``pdec_issue.sv:155``, default row order at a row count of zero
+     - Unreachable, for the same reason.
+   * - ``pdec_issue.sv:228``, stall on a write in TK0 into the pair that a read needs
+     - Unreachable. The token in TK0 was issued in the cycle before. Within one step the reads and writes
+       go to different pairs, and a step that reads the pair its predecessor wrote is an f step of the
+       same chain, whose first token takes the held rows and reads nothing. A g step follows a node
+       token or an empty pipeline. The checks on TK1 and TK2 are reached.
+   * - ``pdec_issue.sv:381``, walk set-up that goes straight to a node
+     - ``+test=harq``, last decode of ``tb_nodes``: a plain N = 128 code whose first 64 bits are frozen,
+       so its first node is a rate-0 node of the whole first half. Its DEC_CYCLES is held to the cycle
+       model as well.
 
 .. list-table:: Uncovered branches outside the issue unit
    :header-rows: 1
@@ -68,7 +83,8 @@ commit ``eec8846``.
        only on a free half, so no decode is running and no frame can finish in that cycle.
 
 We ran the top's sign-off with lock, design, bench and coverage only, on the 32-lane RTL before and after
-these tests. The five branches left are the four of ``pdec_issue`` and the one of ``pdec_out``.
+these tests (the table below). The test of ``pdec_issue.sv:381`` came after it; the whole runs of the
+release give the coverage with it.
 
 ======================  =========================  =========================
 figure                  commit ``c6c84b8``         commit ``eec8846``
@@ -82,22 +98,21 @@ RTL simulation, total   6.0 s                      7.0 s
 Cell area and the outline
 -------------------------
 
-The outline was sized from the cell and macro area measured on the routed layouts of both levels, as the
-specification's floorplan section describes, and is now held by a sign-off goal on the core area
-(``signoff/pdec.toml``):
+The outline was sized from the cell and macro area measured on the routed layouts of the frozen RTL (runs
+40 and 37, ``runs/lanes.rst``), as the specification's floorplan section describes, and is held by a
+sign-off goal on the core area (``signoff/pdec.toml``):
 
 =======================================  ==============
 Part                                     area (um2)
 =======================================  ==============
-partition cells with taps, routed        7,436.1
-top cells with taps, routed              2,315.6
-eleven macros                            10,868.2
-sum                                      20,619.9
-core at 52%                              39,653
-core drawn, 235.6 x 168.2 um (1.4:1)     39,630.6
+partition cells with taps, routed        7,016
+top cells with taps, routed              2,412
+eleven macros                            10,868
+sum                                      20,296
+core at 52%                              39,031
+core drawn, 233.82 x 166.86 um (1.4:1)   39,015.2
 =======================================  ==============
 
-The cell figures are the sign-off's ``cell_area_um2`` of runs 28 and 29, on which the outline was fixed;
-the flat utilization on them is 52.0%. Runs 36 and 35 give 7,436.1 and 2,301.6 um2 (``runs/signoff.csv``),
-which with the macros is 20,605.9 um2, 52.0% of the core. Synthesis gives 46,126 cells in the
-partition and 13,026 at the top. The partition's outline is 165.0 x 140.4 um inside the top's bands.
+The release run's layouts give 6,972.7 um2 of partition cells and 2,397.7 um2 of top cells
+(``runs/signoff.csv``), which with the macros is 20,238 um2, 51.9% of the core. Synthesis gives 42,156 cells
+in the partition and 13,252 at the top. The partition's outline is 158.0 x 140.4 um inside the top's bands.

@@ -66,6 +66,62 @@ load condition and the output buffer's frame-length select above, and one new on
 The top's whole run 35, with that check, drew the same mutants and caught 29 of 30 and 18 of 20. The
 partition's runs 33 and 36 drew the same 28 of 30 and 17 of 20 as before.
 
+Draw of the 32-lane release
+---------------------------
+
+The whole runs of ``make signoff`` at 32 lanes (``runs/release-1.0.rst``) drew again. The partition caught
+28 of 30 (3 others proved equivalent, 4 set aside by the command's rule) and 16 of 20 in the control draw;
+the top caught 28 of 30 and 18 of 20. Both are over the bars (85% and 70%). The survivors, with what we know
+of each; none got a new test in this pass, and the ones marked "not shown" are open.
+
+.. list-table:: Survivors at 32 lanes
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - draw
+     - mutant
+     - why the bench passes
+   * - partition, all
+     - ``pdec_copy_store.sv:117``, ``queued`` inverted in ``load && (!advance || queued)``
+     - The two forms differ only when a node's copied bits arrive in the cycle that a queued node starts
+       to drain. The issue unit holds a node with copied bits while the store is busy, so we expect no
+       such cycle; not shown by a proof.
+   * - partition, all
+     - ``pdec_node_repeat.sv:17``, bit 2 of ``log2len`` stuck at 1 in the length mask
+     - The mask then covers 16 or more bits of a short REP node's codeword. The partial sums take only the
+       node's own 2^s bits and repeat them, so the extra bits are never read.
+   * - partition, control
+     - ``pdec_psum.sv:54``, the g-step test of ``combine0`` stuck at 1
+     - It reads the partial-sum register files for every token at stages above 8, not only for g and
+       combine tokens. Each g token uses the row read for itself, so the extra reads change nothing seen.
+   * - partition, control
+     - ``pdec_issue.sv:277``, ``leaf_after`` stuck at 0
+     - It drops the wait for a node's decision from a g step issued from the walk's next state. The walk
+       reaches that state later than the node unit's three cycles in every case we run; not shown for all
+       schedules.
+   * - partition, control
+     - ``pdec_seq.sv:701``, ``pc_hit`` stuck at 1 in the PC-bit scan
+     - Not shown. It skips the wait for the next PC-frozen bit of a node; the bench's PC-frozen nodes
+       pass with it. Open for a directed test.
+   * - partition, control
+     - ``pdec_issue.sv:221``, the after-node stall stuck at 1 for every token
+     - It stalls any token issued within two cycles of a node start. Tokens of a step never come that
+       close to the node before them, so only performance could change, and the decode counts did not.
+   * - top, all
+     - ``pdec_clk_gate.sv:11``, the core clock enable stuck at 1
+     - The core's clock then runs while it is asleep, with the core held in reset and clamped; nothing
+       changes at the ports, only power.
+   * - top, all
+     - ``pdec_node_pcr.sv:13``, bit 6 of the margin sum stuck at 0
+     - As before: the compare reads only the sign bit.
+   * - top, control
+     - ``pdec_seq.sv:828``, ``start`` inverted in the length load
+     - As before: the configuration changes only in the start cycle, and the length is first read three
+       cycles later.
+   * - top, control
+     - ``pdec_out.sv:84``, ``frame_valid[1]`` stuck at 0 in the frame-length select
+     - As before: both buffer halves queued cannot meet a finishing frame (``runs/freeze.rst``).
+
 Open
 ----
 
