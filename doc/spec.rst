@@ -671,13 +671,12 @@ each 64x256, and nothing for the others, which Liberty already puts above
 Floorplan
 ---------
 
-The core area of the die is a 1.4:1 rectangle of 232.8 x 166.32 um, in
+The core area of the die is a 1.4:1 rectangle of 233.82 x 166.86 um, in
 which the standard cells and macros of both levels fill 52% of the area.
-This is the first cut at 32 lanes, sized from the 32-lane syntheses and
-the growth from synthesis to routing that the 64-lane layouts showed
-(below). The outline is fixed at RTL freeze from the areas measured on
-the 32-lane layouts, as a goal on the core area in the top's sign-off
-configuration. At 64 lanes it was 235.6 x 168.2 um.
+It was fixed at RTL freeze from the areas measured on the first routed
+32-lane layouts (below), and the top's sign-off configuration holds it as
+a goal on the core area. A first cut of 232.8 x 166.32 um, sized from the
+syntheses, came before it; at 64 lanes the core was 235.6 x 168.2 um.
 
 ::
 
@@ -724,7 +723,7 @@ about 227 x 162 um. The 32-lane syntheses have more cells than that
 The planned size is therefore corrected to about 56,000 cells. Layout
 then adds scan flops, taps and repair buffers. At 64 lanes the routed
 cells with taps came to 1.20 times the synthesized area in the partition
-and 1.41 times at the top, and the first cut takes the same factors:
+and 1.41 times at the top, and the first cut took the same factors:
 
 ===========  ========  ===============  ==================
 part         cells     synthesis (um2)  after layout (um2)
@@ -739,6 +738,14 @@ sum                                     20,138
 - width at 1.4:1: sqrt(1.4 x 38,727) = 232.8 um, height 232.8 / 1.4 =
   166.3 um, 166.32 um in whole rows.
 
+The first routed layouts on that cut (runs 37 and 40 in *Runs*) held
+7,016 um2 of partition cells and 2,412 um2 of top cells, with taps, so
+with the macros 20,296 um2. The frozen outline follows from them:
+
+- die area at 52%: 20,296 / 0.52 = 39,031 um2,
+- width at 1.4:1: sqrt(1.4 x 39,031) = 233.8 um, height 233.8 / 1.4 =
+  167.0 um, 166.86 um in whole rows (233.82 um on the site grid).
+
 Each 1,000 um2 of cells more would move the die by about 6 x 4 um. The
 floorplan check measures the utilization on the placed layouts.
 
@@ -748,12 +755,12 @@ Bands and partition
 ==================  ===============  ==========================================
 region              size (um)        contents
 ==================  ===============  ==========================================
-west band           45 x 166         schedule and bit-type macros side by side
+west band           45 x 167         schedule and bit-type macros side by side
                                      (16.7 x 42), channel A and B
                                      (33.25 x 46.8 each), loader, ``llr_*``
-north band          16.7 tall        AHB slave, registers, crossings, power
+north band          17.3 tall        AHB slave, registers, crossings, power
                                      sequencer
-east band           27.6 x 166       gather unit, CRC, decoded-bit buffer
+east band           28.7 x 167       gather unit, CRC, decoded-bit buffer
                                      (16.72 x 21.6), output queue, ``dec_*``
 south channel       7 tall           clock root, core clock gate, east-west
                                      routes
@@ -762,7 +769,7 @@ partition           158.0 x 140.4    everything on VDD_DEC
 
 - The west band's macros stand from north to south, all mirrored so their
   pins face east, towards the partition: 42 + 46.8 + 46.8 = 135.6 um of
-  macros in 166.3 um. The 42 um tall 256x32 macros never fit a north band
+  macros in 166.9 um. The 42 um tall 256x32 macros never fit a north band
   (finding R5). 42 um of width holds a 33.25 um macro with its 1 um halo,
   a 3 um band for hold buffers in front of its pins and the loader.
 - The east band holds the decoded-bit buffer with its halo and pin band.
@@ -775,7 +782,9 @@ partition           158.0 x 140.4    everything on VDD_DEC
   pair P0 across the north and P1 across the south, with the left macros'
   pins facing east and the right macros' pins facing west. The two
   partial-sum register files stand in the middle of the north and south
-  edges, pins towards the array. The f/g array, the partial sums and the
+  edges, pins towards the array, each where one M7 strap of each net
+  crosses it (in the middle of an edge they first fell between two ground
+  straps and read 0.63% of ground drop). The f/g array, the partial sums and the
   REP and SPC reduction trees fill the central band.
 - Every macro has a 1 um halo, and the band in front of its pins is kept
   free of logic through placement, which leaves room for about five hold
