@@ -31,11 +31,16 @@ foreach term [[ord::get_db_block] getBTerms] {
 
 # Later repair may remove an input's port buffer and rebuffer the port's net, leaving the port to meet logic
 # beside the new buffer (llr_data[1] and [2] fed an OR4 so in the first 32-lane top), so each input's port
-# buffer is kept. Repair buffers behind it where it needs more drive. Clocks are left free for the tree.
+# buffer is kept. Repair buffers behind it where it needs more drive. Only buffers are kept: the test mode,
+# held by case analysis, has no port buffer here and drives the core clock gate, which kept would have
+# stretched the clock tree by 150 ps.
 foreach port [all_inputs -no_clocks] {
   set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
   foreach pin [$net getITerms] {
-    [$pin getInst] setDoNotTouch 1
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
 }
 
