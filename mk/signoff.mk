@@ -53,7 +53,7 @@ make_step = $(if $(dry_run),+$(MAKE) $(3),$(call step_run,$(1),$(2),$(MAKE) --no
 
 check_step = $(call make_step,$(1),$(2),$(KEEP_LAYOUTS) $(goal_$(2)) $(CHECK_RUNS))
 
-# A sign-off run counts as passed only with a zero exit and SIGNOFF PASS as its last verdict line.
+# A sign-off run counts as passed only with a zero exit and a last verdict line of SIGNOFF PASS for its level.
 # SIGNOFF_FLAGS=--release applies the release bars to both runs. A release compares the figures with
 # runs/signoff.csv, so it records nothing; an earlier run with --record writes them.
 SIGNOFF_FLAGS ?=
@@ -61,7 +61,7 @@ signoff_record = $(if $(findstring --release,$(SIGNOFF_FLAGS)),,--record)
 signoff_command = signoff run signoff/$(run_level_$(1)).toml $(signoff_record) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/$(run_level_$(1)) -j $(FLOW_THREADS)
 
 signoff_step = $(if $(dry_run),$(signoff_command),$(call step_run,$(STEPS_BUILD),$(1),$(signoff_command) && \
-  grep '^SIGNOFF ' $(STEPS_BUILD)/$(1).log | tail -n 1 | grep -qx 'SIGNOFF PASS'))
+  grep '^SIGNOFF ' $(STEPS_BUILD)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PASS $(run_level_$(1)):'))
 
 # FIGURES
 # The main figure of each step from its log (log in the shell), printed after a pass. After a failure the step's
