@@ -126,7 +126,9 @@ set clock_max_skew 50
 set macro_clock_pins {clk}
 
 # TIMING REPAIR
-set hold_margin 16
+# The top's hold is repaired to 24 ps beyond the limit: with 16 the release run's sign-off read 0.6 ps short at
+# FF on scan_in[8]'s first flop, where the flow's own extraction had left 11 ps.
+set hold_margin 24
 # The routes of the top lost up to 24 ps of hold against the placed estimate on a scan input's first flop, so
 # the routed database is repaired again with this margin.
 set routed_hold_margin 10
