@@ -343,7 +343,11 @@ Figures and their runs
 ----------------------
 
 Runs 35 and 36 are the whole sign-off runs of the 64-lane top and partition
-(*Runs*). The views run is ``make views`` on the same layouts (commit
+(*Runs*). The table below is of those 64-lane layouts. The 32-lane
+release's own sign-off figures (runs 49 and 50) are in *Release 1.0* and
+the README; ``make views`` has not yet been run on its layouts, so the
+pin places, die size, clock arrivals at the ports and model figures here
+are still the 64-lane ones. The views run is ``make views`` on the same layouts (commit
 ``1bfcf03``), and the reload run is ``make reload-rate`` at commits
 ``1bfcf03`` (64 lanes) and ``7270e89`` (32 lanes), which gave the same
 figure.

@@ -1,5 +1,5 @@
-Lane count and the first 32-lane layouts (runs 37 to 47)
-========================================================
+Lane count and the 32-lane layouts (runs 37 to 48)
+==================================================
 
 The first syntheses at 64 lanes gave 59,152 cells against the estimate of about 48,000, so we planned 32
 lanes and set two checks before building them: the cycle model had to give at most 1,170 cycles for the
@@ -107,3 +107,30 @@ bars; in the top's layout the partition is a GDS of its own and the pads stand a
 (0.12 um) get two-cut vias with 24 nm pads. The register files' straps are now 0.12 um and 0.54 um apart,
 which gives each bar about fifteen such vias a rail against ten two-cut vias before (run 47); the partition's
 GDS then holds no via pad on M4 whose height is a multiple of 48 nm.
+
+The first make signoff (run 48)
+-------------------------------
+
+Run 48 was ``make signoff`` on a clean clone of ``b64bfd3``. The partition's whole run failed one check::
+
+    FAIL  gatesim
+            fail final/test=workload: fails from ones: %Error: pdec_power_seq.sv:141: Assertion failed in
+            pdec_tb.dut.u_power_seq.ack_falls_awake: 'assert' failed.
+
+The gate-level runs from an all-ones start judged the new acknowledge assertion at the first edge, before
+any reset had reached the sequencer, since both reset synchronisers start at 1. The guard now needs the reset
+pins too (``f26c393``); the netlists do not change. The top's run then failed only ``levels``, which follows
+from the partition's. Both runs recorded their figures in ``runs/signoff.csv``.
+
+The project checks on the same layouts failed twice::
+
+    FLAT CLOCK FAIL: insertion 487.9 ps over 350 ps
+    FLAT TIMING FAIL: func/SS setup -147.2 ps, rst_dec_n to u_core/u_seq.u_copy_store.pending[45]$_SDFFE_PP0P_/D
+
+Run 46b had kept every cell on an input port's net, not only the port buffers. The test mode, held by case
+analysis, has no port buffer and drives the core clock gate directly, so the gate was kept too, and the
+tree builder then reached the partition's clock pin through a chain of eight buffers, 226 ps after the port
+instead of 77. The top's registers followed the partition to a mean of 414 ps, and the reset pin's input
+budget, which counts from a reference register's clock, ran 147 ps late. Only buffers are kept now
+(``0de9a0c``); a rebuild put the partition's clock pin at 75.3 ps and the top's registers at a mean of
+264.4 ps again.

@@ -69,10 +69,12 @@ partition's runs 33 and 36 drew the same 28 of 30 and 17 of 20 as before.
 Draw of the 32-lane release
 ---------------------------
 
-The whole runs of ``make signoff`` at 32 lanes (``runs/release-1.0.rst``) drew again. The partition caught
-28 of 30 (3 others proved equivalent, 4 set aside by the command's rule) and 16 of 20 in the control draw;
-the top caught 28 of 30 and 18 of 20. Both are over the bars (85% and 70%). The survivors, with what we know
-of each; none got a new test in this pass, and the ones marked "not shown" are open.
+The whole runs at 32 lanes (runs 48 to 50, ``runs/release-1.0.rst``) drew again. In run 49 the partition
+caught 28 of 30 (3 others proved equivalent, 4 set aside by the command's rule) and 17 of 20 in the control
+draw; in run 50 the top caught 28 of 30 and 18 of 20. Both are over the bars (85% and 70%). Run 48's
+partition draw, on the layout before, also let the ``pc_hit`` mutant below survive (16 of 20). The
+survivors, with what we know of each; none got a new test in this pass, and the ones marked "not shown" are
+open.
 
 .. list-table:: Survivors at 32 lanes
    :header-rows: 1
@@ -99,10 +101,10 @@ of each; none got a new test in this pass, and the ones marked "not shown" are o
      - It drops the wait for a node's decision from a g step issued from the walk's next state. The walk
        reaches that state later than the node unit's three cycles in every case we run; not shown for all
        schedules.
-   * - partition, control
+   * - partition, control (run 48 only)
      - ``pdec_seq.sv:701``, ``pc_hit`` stuck at 1 in the PC-bit scan
-     - Not shown. It skips the wait for the next PC-frozen bit of a node; the bench's PC-frozen nodes
-       pass with it. Open for a directed test.
+     - Not shown. It skips the wait for the next PC-frozen bit of a node; run 49 caught it with the same
+       bench, so whether it is caught depends on the gate-level start. Open for a directed test.
    * - partition, control
      - ``pdec_issue.sv:221``, the after-node stall stuck at 1 for every token
      - It stalls any token issued within two cycles of a node start. Tokens of a step never come that

@@ -2,19 +2,19 @@ name,figure,value
 pdec,bench_decode_cycles,1097
 pdec,bench_power_from_ns,4384
 pdec,bench_power_to_ns,22682
-pdec,cell_area_um2,2397.65
+pdec,cell_area_um2,2463.7
 pdec,core_area_um2,39015.2
 pdec,die_area_um2,39885.3
 pdec,excepted_endpoints,764
 pdec,exceptions,20
-pdec,hold_slack_ns,0.002724
+pdec,hold_slack_ns,0.003634
 pdec,max_delays_ns,1
 pdec,period_ns,1.01725
-pdec,power_mw,59.7898
-pdec,setup_slack_ns,0.005369
+pdec,power_mw,59.7662
+pdec,setup_slack_ns,0.063631
 pdec,synth_cells,13252
 pdec,timed_endpoints,13096
-pdec,wire_length_um,124519
+pdec,wire_length_um,126256
 pdec_core,bench_decode_cycles,1097
 pdec_core,bench_power_from_ns,4384
 pdec_core,bench_power_to_ns,22682

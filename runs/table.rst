@@ -73,6 +73,12 @@ Run   Level       Stage reached                        WNS (ps)   TNS (ps)   Hol
                   M4.W.3, levels and record fail
 46    both        final, port buffers kept             +40.1      0          +7.4       0         0      n/a                 lanes.rst
 47    pdec_core   final, register-file straps 0.12 um  +56.2      0          +10.3      0         0      n/a                 lanes.rst
+48    both        make signoff at b64bfd3: gate-level  +61.9      0          +8.5       0         0      n/a                 lanes.rst
+                  assertion, clock chain, flat fail    (+5.4 top) 0          (+2.7)
+49    pdec_core   make signoff at 0de9a0c: pass        +61.5      0          +8.9       0         0      13,665 (62%)        release-1.0.rst
+                  (top: hold -0.6 ps at FF)
+50    pdec        top at 8fe7794, hold margin 24:      +63.6      0          +3.6       0         0      n/a                 release-1.0.rst
+                  sign-off, whole: pass
 ====  ==========  ===================================  =========  =========  =========  ========  =====  ==================  =================
 
 Runs 2 to 4 placed earlier versions of the node unit; runs 5 to 8 the RTL as integrated for these
@@ -85,7 +91,7 @@ changed, and the last placements before the routed runs 16 and 18 gave +46.3 ps 
 into the quarter kept for detailed routing. Run 16's tree put the partition's registers and SRAMs at 186
 to 217 ps (30.7 ps of skew), and run 18's the top's clk_dec registers and SRAMs at 293 to 328 ps.
 
-Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45 and 46 give sign-off's own worst setup and hold over its modes
+Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45, 46 and 48 to 50 give sign-off's own worst setup and hold over its modes
 and corners (46 by a run of the electrical and slack checks, at the top); the others give the flow's own, on
 the layout tool's extraction. Runs 37 on build the 32-lane block.
 Run 30 judged the partition's layout as a clean build gives it (the same DEF as run 28); runs 32 and 33

@@ -11,66 +11,76 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 
 ![placed top level](doc/img/pdec_placed.png)
 
-Both levels are routed to GDS and signed off: the partition `pdec_core` and the top `pdec` each give
-**SIGNOFF PASS** on a whole sign-off run at commit `f501807`, whose layouts are those of `41b2c42` (runs
-36 and 35 in `runs/table.rst`; `runs/excerpts/signoff_pdec_core.txt` and `signoff_pdec.full6.txt`). The
-RTL is frozen at commit `fa941be` (`runs/freeze.rst`). The commits after those runs only moved the
-routed repair and the UPF crossing list into `tools/`; a rebuild with them gives both levels' final DEFs
-and the partition's abstract byte for byte as before.
+The 32-lane block is **not signed off**. Both levels give **SIGNOFF PASS** on whole sign-off runs of the
+layouts built at `0de9a0c` (partition, `make signoff` on a clean clone, run 49) and `8fe7794` (top, rebuilt
+with a larger hold margin, run 50), but the project's flat timing across both levels finds hold 0.5 ps short
+at FF on one scan input's path into the partition, which `signoff/pending` lists. Release 1.0 is declared on
+these layouts with that miss open (`runs/release-1.0.rst`); the release bars (`--release`) and a single
+clean-checkout `make signoff` at the final commit were not run. The RTL is frozen at commit `295eda5` (32 lanes,
+`runs/freeze.rst`); `f26c393` since changed only the guard of one assertion, which reaches no netlist. The
+outline, 233.82 x 166.86 um of core, follows from the frozen RTL's routed area at 52% and is held by a
+sign-off goal. The 64-lane block that came before stays in the history at commit `e173dcd`, signed off
+there (runs 35 and 36).
 
 ## Targets and results
 
-Figures from those two runs (recorded in `runs/signoff.csv`), the flat checks and the project's own checks
-on the same layouts. Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 10% on the typical-only
-SRAM views, so every figure that involves an SRAM, power and IR drop among them, is an estimate.
+Figures from runs 49 and 50 (`runs/release-1.0.rst`), recorded in `runs/signoff.csv`. Timing is at SS
+(0.63 V, 100 C) and FF with 5% derates and 10% on the typical-only SRAM views, so every figure that involves
+an SRAM, power and IR drop among them, is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Decode of a rate-1/2 N = 2,048 frame | at most 850 cycles | 762 cycles (cycle model 761) | bench `+test=workload` |
-| clk_dec 983.04 MHz, setup | met at SS | partition +42.1 ps, top +46.9 ps, flat +42.1 ps | sign-off `slack`, `make flat-timing` |
-| Hold | met at SS and FF | partition +13.3 ps, top +12.3 ps, flat +5.8 ps (FF) | sign-off `slack`, `make flat-timing` |
-| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 265.7 ps / 16.7 ps over 11,506 registers | `make flat-clock` |
-| Utilization, outline | 52%, 1.4:1 | 52.0% flat on a 235.6 x 168.2 um core, held by a sign-off goal | `scripts/check_floorplan.py`, sign-off `goals` |
-| SLVT share | at most 25% of cells | 6.8% partition, 5.5% over both levels | `make check-slvt` |
-| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 1.50%; VDD_DEC 0.51% + 1.42% = 1.92%; VSS 0.35% + 1.70% = 2.06% | sign-off `ir`, `make ir-sum` |
+| Decode of a rate-1/2 N = 2,048 frame | at most 1,200 cycles (32 lanes) | 1,097 cycles (cycle model 1,096) | bench `+test=workload` |
+| clk_dec 983.04 MHz, setup | met at SS | partition +61.5 ps, top +63.6 ps, flat +61.5 ps | sign-off `slack`, `make flat-timing` |
+| Hold | met at SS and FF | partition +8.9 ps, top +3.6 ps (FF); flat **-0.5 ps** at FF (open) | sign-off `slack`, `make flat-timing` |
+| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 248.0 ps / 22.8 ps over 11,223 registers (257.1 / 32.0 ps with the SRAM clock pins) | `make flat-clock` |
+| Utilization, outline | 52%, 1.4:1 | 52.0% flat on the routed layouts (51.8% placed) of a 233.82 x 166.86 um core, held by a sign-off goal | `scripts/check_floorplan.py`, sign-off `goals` |
+| SLVT share | at most 25% of cells | 8.6% partition, 1.7% top, 6.6% over both levels | `make check-slvt` |
+| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 1.77%; VDD_DEC 0.46% + 1.60% = 2.06%; VSS 0.49% + 1.72% = 2.22% | sign-off `ir`, `make ir-sum` |
 | DRC, LVS | clean | pass at both levels (the flow's deck on sampled windows; LVS traces metal to pins) | sign-off `drc`, `lvs` |
-| Cells | about 48,000 (estimate) | 46,126 partition + 13,026 top after synthesis; 51,575 + 16,785 placed | sign-off `size` |
-| Testbench | self-checking, 12 runs | 12 of 12 pass, in Verilator and in the four-state simulator | sign-off `bench`, `make bench-sim` |
+| Cells | about 48,000 (estimate) | 42,156 partition + 13,252 top after synthesis; 46,939 + 18,838 placed | sign-off `size` |
+| Testbench | self-checking, at most 12 runs | 12 of 12 pass (16 items), in Verilator and in the four-state simulator | sign-off `bench`, `make bench-sim` |
 | Gate-level simulation | every run, 4 starts | pass at both levels (20 and 24 runs) | sign-off `gatesim` |
-| Coverage | 90% of lines and branches | 98.95% / 98.60% partition, 98.88% / 98.78% top; in CI | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28/30 and 17/20 (partition), 29/30 and 18/20 (top) | sign-off `mutants` |
-| Power intent | clamps on every core output | 171 of 171 clamps kept, enabled from the isolation register | `make check-isolation` |
-| Power-off run | outputs known, retransmission bit-exact | pass on RTL, synthesized and routed netlists | `make check-poweroff` |
-| Scan | every chain shifts | 8 core chains of 1,135-1,136, top 807-808 and 314 | `make check-scan` |
+| Coverage | 90% of lines and branches | 99.63% / 99.42% partition, 99.56% / 99.52% top; in CI | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 28/30 and 17/20 (partition), 28/30 and 18/20 (top) | sign-off `mutants` |
+| Power intent | clamps on every core output | 172 of 172 clamps kept, enabled from the isolation register and `test_mode` | `make check-isolation` |
+| Power-off run | outputs known, retransmission bit-exact | pass on RTL, mixed, synthesized and routed netlists: 9,949 bits forced, 5 frames bit-exact, every output known while off | `make check-poweroff` |
+| Scan | every chain shifts | 8 chains of 1,099-1,100 through the partition, top chains of 808-809 and 314 | `make check-scan` |
 
 ## What is open
 
-- Margins are thinnest on hold at FF (+12.3 ps at the top, +5.8 ps flat, where port budgets count from
-  the clock mean over both levels) and on VSS drop at the top (1.70% against 1.8%).
-- The DRC deck ran on the windows that the sign-off draws (87 of 432 at the top, 51 of 255 in the
-  partition); no other draw has been run.
-- The clock reaches the partition's first buffer 94 ps after the port, against the 50 ps of the
-  planned split; the total (265.7 ps) is within the limit.
-- The core's reset follows the `rst_dec_n` pin directly, so a low pulse must last at least two
-  clk_dec cycles (interface notes, clocks and resets).
-- A `rst_dec_n` pulse in the middle of a wake lets `pwr_sleep_ack` fall before the core is awake;
-  firmware must wait for the awake state in STATUS.
-- Window writes to the schedule and bit-type memories take about seven hclk cycles a word, so a full
-  HARQ reload of 512 words takes about 9 us.
-- A third load command written while two are queued has no queue entry; firmware keeps at most two
-  outstanding.
+- Flat hold at FF is 0.5 ps short from `scan_in[4]` to the partition's first flop of chain 4, in both modes
+  (`signoff/pending`); each level alone meets hold. Margins are thin on the top's hold (+3.6 ps at FF) and
+  on VDD drop at the top (1.77% against its 1.8% share).
+- The DRC deck ran only on drawn windows: three draws of the partition's 255 (the run's own and seeds 1
+  and 2, 51 each, all clean; about 106 distinct windows) and the top run's own draw, 82 of 408.
+- The clock reaches the partition's clock pin about 75 ps after the port, against the 50 ps of the planned
+  split: the port's root buffer also drives the top's own tree, and the clock gate itself takes about 30 ps.
+  The insertion over both levels is far inside the limit.
+- Reset pulses: `rst_dec_n` and `hresetn` must each stay low for at least two cycles of their clock
+  (interface notes, clocks and resets).
+- A reset of both domains together in the middle of a wake counts as a power-up, so `pwr_sleep_ack` can then
+  fall while the clamps are set; a reset of either domain alone keeps it high until a whole wake has run.
+  A `rst_dec_n` that reaches the sequencer in the last cycles of a wake resets a block that is already awake.
+- Window writes to the schedule and bit-type memories take 7.37 hclk cycles a word, so a full HARQ reload
+  of 512 words takes 9.4 us (measured by `make reload-rate`).
+- A load command leaves the queue only when its codeword's last row is in the channel memory, tens of
+  cycles after the last beat while the core reads the channel; a third command written before then is
+  refused and takes the next codeword. Firmware watches `LOAD_ACTIVE` and `LOAD_QUEUED`.
+- The channel macros are read twice for each root row, once for each half, which costs macro power but no
+  cycles.
 - The layout tool reads the UPF, but not its power-state expressions, and knows no isolation cell in the
   kit; the clamps are judged by the project's isolation check instead.
-- Surviving mutants, each with its reason, are listed in `runs/mutants.rst`; the one that the bench
-  could have caught (the loader's last-beat count for 64-bit codes) now has a check in the lengths run.
-  Ten branches stay uncovered, with no directed test yet (`runs/freeze.rst`).
+- Uncovered code: three issue-unit branches that cannot be reached and one output-buffer branch that cannot
+  be reached, each with its reason in `runs/freeze.rst`; the DEC_CYCLES saturation cannot be seen at the
+  ports. Surviving mutants and their reasons are in `runs/mutants.rst`.
 
 ## Using it
 
 `make test` is the test command. It runs the model's self-checks, the unit benches of the special-node
 unit, the core and the top, the top-level bench in the four-state simulator, the sign-off bench with line
 and branch coverage at both levels and mutants at the top, and the partition's flow through placement with
-its equivalence proof, early sign-off and floorplan checks (about 22 minutes on a clean checkout).
+its equivalence proof, early sign-off and floorplan checks (about 25 minutes on a clean checkout).
 `.ci/run` installs what it needs and calls it. `make model` runs the protocol models (outside CI, about 3
 minutes).
 
@@ -83,6 +93,16 @@ even after a failure, and the target fails if any step fails. It ends with a lin
 verdict and main figure, also written to `build/signoff/summary.txt`. `make signoff-checks` runs the
 project checks alone on the layouts already built. The top's `levels` check needs a whole run of the
 partition on the partition's current GDS, so the partition's run always comes first.
+
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars to both levels' runs; a release compares its
+figures with `runs/signoff.csv` and records nothing, so a plain `make signoff` writes the record first.
+
+`make views`, after a sign-off, builds the hand-off views under `build/views/` and reads each back (the
+results go to `build/views/readback.txt`): for the top `pdec` and the partition, the merged GDS, the routed
+netlist with and without physical cells, SPEF at SS and FF, SDC of the `func` and `shift` modes, the UPF, a
+LEF abstract (signal pins with their layers, obstructions on M1 to M7, supply pins on M8 and M9 under the
+bumps) and Liberty models at SS, TT and FF, each written in a session of its own. `doc/integration.rst`
+describes them for the chip team. None of them is committed.
 
 The `-case` target of each check (for example `make check-scan-case`) shows it failing on a broken input,
 and `make excerpts pictures SIGNOFF_RUNS="pdec_core pdec"` refreshes the report excerpts in `runs/` and the
