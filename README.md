@@ -15,7 +15,7 @@ The 32-lane block is **not signed off**. Both levels give **SIGNOFF PASS** on wh
 layouts built at `0de9a0c` (partition, `make signoff` on a clean clone, run 49) and `8fe7794` (top, rebuilt
 with a larger hold margin, run 50), but the project's flat timing across both levels finds hold 0.5 ps short
 at FF on one scan input's path into the partition, which `signoff/pending` lists. Release 1.0 is declared on
-these layouts with that miss open (`runs/release-1.0.rst`); the release bars (`--release`) and a single
+these layouts with that miss open, at commit `4eebd8d` (`runs/release-1.0.rst`); the release bars (`--release`) and a single
 clean-checkout `make signoff` at the final commit were not run. The RTL is frozen at commit `295eda5` (32 lanes,
 `runs/freeze.rst`); `f26c393` since changed only the guard of one assertion, which reaches no netlist. The
 outline, 233.82 x 166.86 um of core, follows from the frozen RTL's routed area at 52% and is held by a
