@@ -52,6 +52,8 @@ an SRAM, power and IR drop among them, is an estimate.
 - Flat hold at FF is 0.5 ps short from `scan_in[4]` to the partition's first flop of chain 4, in both modes
   (`signoff/pending`); each level alone meets hold. Margins are thin on the top's hold (+3.6 ps at FF) and
   on VDD drop at the top (1.77% against its 1.8% share).
+- `make views` has been run and read back on the 64-lane layouts only; the hand-off views of the 32-lane
+  layouts, and the figures of the integration notes that come from them, are still to be made.
 - The DRC deck ran only on drawn windows: three draws of the partition's 255 (the run's own and seeds 1
   and 2, 51 each, all clean; about 106 distinct windows) and the top run's own draw, 82 of 408.
 - The clock reaches the partition's clock pin about 75 ps after the port, against the 50 ps of the planned
