@@ -65,11 +65,13 @@ set_output_delay {*}$core_clock -min 0 $node_outputs
 
 # SCAN CHAINS
 # The top's scan ports take 400 ps outside it, and its buffers between them and the partition's south edge
-# took up to 110 ps at the top's placements (484 ps for scan_out). The earliest arrival was 48 ps there; the
-# partition's first flop of a chain, with no buffer in front of it, missed hold by 7 ps at the fast corner
-# against 0.
+# took up to 110 ps at the top's placements (484 ps for scan_out). The early side counts from the top's own mean
+# clock arrival, which is earlier than the partition's: on the 32-lane layouts a scan input reached the partition
+# 8 ps after the partition's mean arrival at the fast corner, through two port buffers, and its first flop missed
+# hold there by 0.5 ps in flat timing against a budget of 20. The budget is therefore -10 ps: the partition's own
+# side of each scan input carries the hold delay, where setup has hundreds of ps to spare.
 set_input_delay {*}$core_clock -max 520 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 20 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min -10 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 520 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 

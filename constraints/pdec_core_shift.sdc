@@ -18,9 +18,9 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_dec]
 
 # SCAN CHAINS
-# The top's scan inputs arrive at least 48 ps after the mean clock arrival, as in functional mode.
+# The top's scan inputs may arrive 10 ps before the mean clock arrival, as in functional mode.
 set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 20 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min -10 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 

@@ -111,6 +111,10 @@ set macro_clock_pins {clk rclk wclk}
 # on a scan hop against the estimate at repair (-5.3 ps at the fast corner); flat timing across the two levels
 # takes a few more.
 set hold_margin 16
+# The routes can still take more than that from a path whose capturing flop sits late on the tree: with the scan
+# inputs' budget at -10 ps, scan_in[0]'s first flop went from +16 ps at repair to -9.8 ps in sign-off at FF. The
+# routed database is therefore repaired again on its extracted wires, as at the top.
+set routed_hold_margin 10
 
 # ROUTING
 # Signals run on M2 to M7 above the cells' M1 pins; clocks keep to M5 and up, as the tree was estimated.

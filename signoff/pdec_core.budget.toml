@@ -46,7 +46,7 @@ output_ns = [0.0, 0.45]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.02, 0.52]
+input_ns = [-0.01, 0.52]
 output_ns = [0.0, 0.52]
 
 [[timing.port]]
