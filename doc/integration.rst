@@ -12,10 +12,8 @@ needs.
 
 Figures that come from a run of the layouts are collected in the last
 section, each with its run, so that they can be replaced when the layouts
-change. The current ones are from the signed-off 64-lane layouts. The block
-is now built at 32 lanes (*pdec specification*, section Lane count), which
-changes the outline, the cell counts and the timing figures but no port,
-clock, budget, reset rule or power rule.
+change. The current ones are from the layouts of release 1.0, which is
+built at 32 lanes (*pdec specification*, section Lane count).
 
 Views
 -----
@@ -47,9 +45,10 @@ netlist instantiates ``pdec_core`` as a cell, and ``pdec_core.v`` fills it.
 
 The kit gives one set of extraction rules, so the SS and FF parasitics are
 the same extraction under two names. They come from OpenROAD's extractor
-reading the DEF, as sign-off extracts them. The layout tool's own extractor
-gave the top a worst setup of +38.0 ps on routes for which sign-off's gives
-+46.9 ps, so we do not hand its parasitics over.
+reading the DEF, as sign-off extracts them. The layout tool's own extraction
+and report gave the top a worst setup of +97.9 ps on the release's routes,
+for which sign-off's gives +104.0 ps (an earlier layout: +38.0 against
++46.9 ps), so we do not hand its parasitics over.
 
 The SDC of each mode is written out by the layout tool from
 ``constraints/pdec_func.sdc`` and ``constraints/pdec_shift.sdc``. Those files
@@ -154,8 +153,8 @@ block's derated timing. The setup and hold checks already hold the derated
 paths inside the block. We compared every arc of the slow model with
 OpenSTA's timing of the routed netlist and SPEF (last section): no arc is
 optimistic by more than 0.1 ps, and most are pessimistic by less than 1 ps.
-Some are pessimistic by more, up to 25.6 ps on the hold of ``llr_data[16]``
-and 19 ps on early clock-to-output times. We have not traced why.
+Some are pessimistic by more, up to 24.4 ps on the hold of ``llr_data[16]``
+and 20 ps on early clock-to-output times. We have not traced why.
 
 Clocks
 ------
@@ -342,48 +341,46 @@ rest on the SRAM views.
 Figures and their runs
 ----------------------
 
-Runs 35 and 36 are the whole sign-off runs of the 64-lane top and partition
-(*Runs*). The table below is of those 64-lane layouts. The 32-lane
-release's own sign-off figures (runs 49 and 50) are in *Release 1.0* and
-the README; ``make views`` has not yet been run on its layouts, so the
-pin places, die size, clock arrivals at the ports and model figures here
-are still the 64-lane ones. The views run is ``make views`` on the same layouts (commit
-``1bfcf03``), and the reload run is ``make reload-rate`` at commits
-``1bfcf03`` (64 lanes) and ``7270e89`` (32 lanes), which gave the same
-figure.
+Run 52 is ``make signoff`` on a clean clone of ``eff0228``, which built both
+levels and gave SIGNOFF PASS on each (*Release 1.0*). The views run is
+``make views`` on its layouts, after it. The reload run is ``make
+reload-rate`` at commits ``1bfcf03`` (64 lanes) and ``7270e89`` (32 lanes),
+which gave the same figure; the configuration memories and their port did
+not change since.
 
 ==========================================  ====================================================  =================
 figure                                      value                                                 run
 ==========================================  ====================================================  =================
-die (abstract size)                         237.762 x 170.37 um                                   views run
-core                                        235.6 x 168.2 um                                      runs 35, 36
+die (abstract size)                         235.98 x 169.02 um                                    views run
+core                                        233.82 x 166.86 um from (1.08, 1.08)                  run 52
+partition (``u_core``)                      from (46.08, 8.256) to (206.244, 150.816) um          run 52
 signal pins                                 261                                                   views run
-west pins (from the south-west corner)      y = 36.7 to 108.7 um                                  views run
-east pins                                   y = 57.1 to 131.1 um                                  views run
-north pins                                  x = 56.1 to 203.2 um                                  views run
-south pins                                  x = 100.1 to 153.2 um, ``clk_dec`` at 129.66 um        views run
-bumps                                       VDD 6, VDD_DEC 9, VSS 20                              views run
-supply pin shapes on M8 and M9              VDD 24, VDD_DEC 54, VSS 54                            views run
-worst setup at SS, top and partition        +46.9 ps and +42.1 ps (sign-off the same)             views run
-worst hold at SS, top and partition         +27.2 ps and +13.1 ps (sign-off +27.2 and +13.3)      views run
+west pins (from the south-west corner)      67, y = 35.3 to 107.3 um                              views run
+east pins                                   68, y = 57.1 to 131.1 um                              views run
+north pins                                  98, x = 56.1 to 203.2 um                              views run
+south pins                                  28, x = 96.7 to 149.7 um, ``clk_dec`` at 126.16 um    views run
+bumps                                       VDD 6, VDD_DEC 9, VSS 20                              run 52
+supply pin shapes on M8 and M9              VDD 24, VDD_DEC 54, VSS 52                            views run
+worst setup at SS, top and partition        +104.0 ps and +62.2 ps (sign-off the same)            views run
+worst hold at SS, top and partition         +48.0 ps and +43.2 ps (sign-off +48.1 and +43.2)      views run
 slow model against the netlist              988 arcs, at most 0.1 ps optimistic, median +0.2 to   views run
-                                            +0.4 ps pessimistic, at most 25.6 ps pessimistic
-clk_dec at the port registers               229.6 to 244.3 ps late (mean 238.8), 198.1 ps         views run
-                                            earliest, over 762 registers
-clk_dec skew at the port registers          14.7 ps (late arrivals)                               views run
-hclk at the port registers                  53.4 to 55.5 ps late, skew 2.1 ps, 107 registers      views run
-clk_dec at the partition's clock pin        72.8 ps late                                          views run
-model clock tree path, clk_dec              201.9 to 243.7 ps (SS), 154.2 to 190.9 (TT),          views run
-                                            128.7 to 162.9 (FF)
-model clock tree path, hclk                 46.5 to 53.4 ps (SS)                                  views run
-model minimum period at SS                  clk_dec 975.3 ps, hclk 917.3 ps                       views run
-clk_dec insertion and skew, both levels     265.7 ps and 16.7 ps over 11,506 registers            flat clock check,
-                                                                                                  runs 35, 36
-static IR drop at the workload's power      VDD 1.50%, VDD_DEC 0.51% + 1.42%, VSS 0.35% + 1.70%   runs 35, 36
-clamps on partition outputs                 171 of 171                                            isolation check,
-                                                                                                  runs 35, 36
-scan chains 0 to 7                          1,135 to 1,136 flops                                  scan check
-scan chains 8 to 10, 11                     807, 808, 808 and 314 flops                           scan check
+                                            +0.3 ps pessimistic, at most 24.4 ps pessimistic
+clk_dec at the port registers               207.4 to 213.5 ps late (mean 210.3), 178.5 ps         views run
+                                            earliest, over 763 registers
+clk_dec skew at the port registers          6.1 ps (late arrivals)                                views run
+hclk at the port registers                  47.4 to 57.0 ps late, skew 9.5 ps, 107 registers      views run
+clk_dec at the partition's clock pin        49.8 ps late, 42.9 ps early                           views run
+model clock tree path, clk_dec              183.6 to 225.6 ps (SS), 140.1 to 172.6 (TT),          views run
+                                            116.8 to 143.7 (FF); rising, at the least slew
+model clock tree path, hclk                 42.0 to 54.9 ps (SS)                                  views run
+model minimum period at SS                  clk_dec 913.3 ps, hclk 887.2 ps                       views run
+clk_dec insertion and skew, both levels     230.7 ps and 9.4 ps over 11,223 registers             flat clock check,
+                                                                                                  run 52
+static IR drop at the workload's power      VDD 1.76%, VDD_DEC 0.46% + 1.60%, VSS 0.49% + 1.72%   run 52
+clamps on partition outputs                 172 of 172                                            isolation check,
+                                                                                                  run 52
+scan chains 0 to 7                          1,099 to 1,100 flops                                  scan check, run 52
+scan chains 8 to 10, 11                     808, 809, 809 and 314 flops                           scan check, run 52
 window writes                               7.37 ``hclk`` cycles a word, 512 words in 9.4 us      reload run
 ==========================================  ====================================================  =================
 

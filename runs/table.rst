@@ -79,6 +79,14 @@ Run   Level       Stage reached                        WNS (ps)   TNS (ps)   Hol
                   (top: hold -0.6 ps at FF)
 50    pdec        top at 8fe7794, hold margin 24:      +63.6      0          +3.6       0         0      n/a                 release-1.0.rst
                   sign-off, whole: pass
+51    both        trial: scan budget -10 ps, routed     +62.2      0          +15.6      0         0      13,747 (62%)        release-1.0.rst
+                  repair in two passes; timing checks   +104.0                +15.4
+                  pass, flat +58.0 / +14.4 ps (flow
+                  parasitics)
+52    both        make signoff at eff0228: pass,        +62.2      0          +15.6      0         0      13,747 (62%)        release-1.0.rst
+                  every project check passes            +104.0                +15.4
+53    both        sign-off --release on run 52's        +62.2      0          +15.6      0         0      n/a                 release-1.0.rst
+                  layouts: pass at both levels          +104.0                +15.4
 ====  ==========  ===================================  =========  =========  =========  ========  =====  ==================  =================
 
 Runs 2 to 4 placed earlier versions of the node unit; runs 5 to 8 the RTL as integrated for these
@@ -91,8 +99,9 @@ changed, and the last placements before the routed runs 16 and 18 gave +46.3 ps 
 into the quarter kept for detailed routing. Run 16's tree put the partition's registers and SRAMs at 186
 to 217 ps (30.7 ps of skew), and run 18's the top's clk_dec registers and SRAMs at 293 to 328 ps.
 
-Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45, 46 and 48 to 50 give sign-off's own worst setup and hold over its modes
-and corners (46 by a run of the electrical and slack checks, at the top); the others give the flow's own, on
+Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45, 46 and 48 to 53 give sign-off's own worst setup and hold over its modes
+and corners (46 by a run of the electrical and slack checks, at the top; 51 by sign-off's timing checks, partition
+first and top second in each column); the others give the flow's own, on
 the layout tool's extraction. Runs 37 on build the 32-lane block.
 Run 30 judged the partition's layout as a clean build gives it (the same DEF as run 28); runs 32 and 33
 were needed again because the flow had written the partition's GDS anew, with the same content. Run 31's

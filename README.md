@@ -11,34 +11,36 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 
 ![placed top level](doc/img/pdec_placed.png)
 
-The 32-lane block is **not signed off**. Both levels give **SIGNOFF PASS** on whole sign-off runs of the
-layouts built at `0de9a0c` (partition, `make signoff` on a clean clone, run 49) and `8fe7794` (top, rebuilt
-with a larger hold margin, run 50), but the project's flat timing across both levels finds hold 0.5 ps short
-at FF on one scan input's path into the partition, which `signoff/pending` lists. Release 1.0 is declared on
-these layouts with that miss open, at commit `4eebd8d` (`runs/release-1.0.rst`); the release bars (`--release`) and a single
-clean-checkout `make signoff` at the final commit were not run. The RTL is frozen at commit `295eda5` (32 lanes,
-`runs/freeze.rst`); `f26c393` since changed only the guard of one assertion, which reaches no netlist. The
-outline, 233.82 x 166.86 um of core, follows from the frozen RTL's routed area at 52% and is held by a
-sign-off goal. The 64-lane block that came before stays in the history at commit `e173dcd`, signed off
-there (runs 35 and 36).
+The 32-lane block is **signed off** as release 1.0 at commit `699dbe3` (`runs/release-1.0.rst`). Its
+layouts are those of one `make signoff` on a clean clone of `eff0228` (run 52): both levels give **SIGNOFF
+PASS** on whole sign-off runs, and every project check that it runs passes, flat timing across both levels
+among them; `699dbe3` adds only the sign-off record that run wrote. The release bars (`signoff run
+--release`) pass at both levels on the same layouts (run 53), and CI passes. One project check that `make
+signoff` does not run, the partition's port budgets against the top's placement, misses on `chan_data`
+(below). Later commits change documents, records and one make rule that no step of `make signoff` runs.
+The RTL is frozen at commit `295eda5` (32 lanes, `runs/freeze.rst`); `f26c393` since changed only the
+guard of one assertion, which reaches no netlist. The outline, 233.82 x 166.86 um of core, follows from
+the frozen RTL's routed area at 52% and is held by a sign-off goal. An earlier declaration at `4eebd8d`
+left flat hold 0.5 ps short and is replaced. The 64-lane block that came before stays in the history at
+commit `e173dcd`, signed off there (runs 35 and 36).
 
 ## Targets and results
 
-Figures from runs 49 and 50 (`runs/release-1.0.rst`), recorded in `runs/signoff.csv`. Timing is at SS
-(0.63 V, 100 C) and FF with 5% derates and 10% on the typical-only SRAM views, so every figure that involves
-an SRAM, power and IR drop among them, is an estimate.
+Figures from run 52 (`runs/release-1.0.rst`), recorded in `runs/signoff.csv`. Timing is at SS (0.63 V,
+100 C) and FF with 5% derates and 10% on the typical-only SRAM views, so every figure that involves an
+SRAM, power and IR drop among them, is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Decode of a rate-1/2 N = 2,048 frame | at most 1,200 cycles (32 lanes) | 1,097 cycles (cycle model 1,096) | bench `+test=workload` |
-| clk_dec 983.04 MHz, setup | met at SS | partition +61.5 ps, top +63.6 ps, flat +61.5 ps | sign-off `slack`, `make flat-timing` |
-| Hold | met at SS and FF | partition +8.9 ps, top +3.6 ps (FF); flat **-0.5 ps** at FF (open) | sign-off `slack`, `make flat-timing` |
-| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 248.0 ps / 22.8 ps over 11,223 registers (257.1 / 32.0 ps with the SRAM clock pins) | `make flat-clock` |
-| Utilization, outline | 52%, 1.4:1 | 52.0% flat on the routed layouts (51.8% placed) of a 233.82 x 166.86 um core, held by a sign-off goal | `scripts/check_floorplan.py`, sign-off `goals` |
-| SLVT share | at most 25% of cells | 8.6% partition, 1.7% top, 6.6% over both levels | `make check-slvt` |
-| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 1.77%; VDD_DEC 0.46% + 1.60% = 2.06%; VSS 0.49% + 1.72% = 2.22% | sign-off `ir`, `make ir-sum` |
-| DRC, LVS | clean | pass at both levels (the flow's deck on sampled windows; LVS traces metal to pins) | sign-off `drc`, `lvs` |
-| Cells | about 48,000 (estimate) | 42,156 partition + 13,252 top after synthesis; 46,939 + 18,838 placed | sign-off `size` |
+| clk_dec 983.04 MHz, setup | met at SS | partition +62.2 ps, top +104.0 ps, flat +62.2 ps | sign-off `slack`, `make flat-timing` |
+| Hold | met at SS and FF | partition +15.6 ps, top +15.4 ps, flat +12.5 ps (FF) | sign-off `slack`, `make flat-timing` |
+| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 230.7 ps / 9.4 ps over 11,223 registers (253.8 / 32.5 ps with the SRAM clock pins) | `make flat-clock` |
+| Utilization, outline | 52%, 1.4:1 | 51.8% flat on the placed layouts of a 233.82 x 166.86 um core, held by a sign-off goal | `scripts/check_floorplan.py`, sign-off `goals` |
+| SLVT share | at most 25% of cells | 8.6% partition, 7.1% top, 8.2% over both levels | `make check-slvt` |
+| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 1.76%; VDD_DEC 0.46% + 1.60% = 2.06%; VSS 0.49% + 1.72% = 2.22% | sign-off `ir`, `make ir-sum` |
+| DRC, LVS | clean | pass at both levels (the flow's deck on drawn windows; LVS traces metal to pins) | sign-off `drc`, `lvs` |
+| Cells | about 48,000 (estimate) | 42,156 partition + 13,252 top after synthesis; 47,134 + 18,801 placed | sign-off `size` |
 | Testbench | self-checking, at most 12 runs | 12 of 12 pass (16 items), in Verilator and in the four-state simulator | sign-off `bench`, `make bench-sim` |
 | Gate-level simulation | every run, 4 starts | pass at both levels (20 and 24 runs) | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | 99.63% / 99.42% partition, 99.56% / 99.52% top; in CI | sign-off `coverage` |
@@ -49,16 +51,19 @@ an SRAM, power and IR drop among them, is an estimate.
 
 ## What is open
 
-- Flat hold at FF is 0.5 ps short from `scan_in[4]` to the partition's first flop of chain 4, in both modes
-  (`signoff/pending`); each level alone meets hold. Margins are thin on the top's hold (+3.6 ps at FF) and
-  on VDD drop at the top (1.77% against its 1.8% share).
-- `make views` has been run and read back on the 64-lane layouts only; the hand-off views of the 32-lane
-  layouts, and the figures of the integration notes that come from them, are still to be made.
-- The DRC deck ran only on drawn windows: three draws of the partition's 255 (the run's own and seeds 1
-  and 2, 51 each, all clean; about 106 distinct windows) and the top run's own draw, 82 of 408.
-- The clock reaches the partition's clock pin about 75 ps after the port, against the 50 ps of the planned
-  split: the port's root buffer also drives the top's own tree, and the clock gate itself takes about 30 ps.
-  The insertion over both levels is far inside the limit.
+- The thinnest margin is VDD drop at the top: 1.76% against its 1.8% share (an estimate, on the
+  typical-only SRAM views). Flat hold has 12.5 ps at FF.
+- The DRC deck ran only on drawn windows, every draw clean: on the release layouts five draws of the
+  partition's 255 windows (about 135 distinct places) and three of the top's 408 (about 113), counted by
+  place (`runs/release-1.0.rst`). No draw covers the whole die.
+- `make check-budgets-top`, which holds the partition's port budgets against the top's placement (ideal
+  clocks, wires estimated), misses on `chan_data`: 644 ps late against 430 and 150 ps early against 190
+  (`runs/excerpts/pdec_budgets.txt`). The late path runs from the half-row select register through a chain
+  of seven buffers of its 256-bit fan-out. The budgets were set at 64 lanes, before the select existed, and
+  were not derived again; on the routed top `chan_data` arrives about 657 ps after the partition's mean
+  register clock at SS. The partition's own side of those paths is short, and flat timing meets them (top
+  to partition +79.1 ps of setup at SS, +40.7 ps of hold at FF). The check is not part of `make signoff`, and its make rule leaves the
+  report of a failed run in place, so that a second `make` takes it as passed.
 - Reset pulses: `rst_dec_n` and `hresetn` must each stay low for at least two cycles of their clock
   (interface notes, clocks and resets).
 - A reset of both domains together in the middle of a wake counts as a power-up, so `pwr_sleep_ack` can then
