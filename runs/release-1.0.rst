@@ -146,9 +146,11 @@ register clock (226 ps). The partition's own side of those paths is short, so fl
 both routed netlists, meets every path from the top into the partition (+79.1 ps of setup at SS, +40.7 ps
 of hold at FF). The miss is a budget that no longer describes the top, not a timing failure; a partition
 built against it would have to keep its ``chan_data`` paths under about 300 ps. The
-check is not a step of ``make signoff``. Its make rule leaves the report of a failed run in place, so a
-second ``make`` finds the target made and passes it; the excerpt was written by the rule's own commands
-from that report.
+check is not a step of ``make signoff``. Its make rule at the release commit leaves the report of a failed
+run in place, so a second ``make`` finds the target made and passes it; the excerpt was written by the
+rule's own commands from that report. After the release the rule writes the report and the checker's exit
+status as one target and the verdict as another, and a failed check fails at every ``make`` (seen twice
+in a row on these layouts, and passing once with the status set to 0 by hand).
 
 DRC windows
 -----------

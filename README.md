@@ -62,8 +62,9 @@ SRAM, power and IR drop among them, is an estimate.
   of seven buffers of its 256-bit fan-out. The budgets were set at 64 lanes, before the select existed, and
   were not derived again; on the routed top `chan_data` arrives about 657 ps after the partition's mean
   register clock at SS. The partition's own side of those paths is short, and flat timing meets them (top
-  to partition +79.1 ps of setup at SS, +40.7 ps of hold at FF). The check is not part of `make signoff`, and its make rule leaves the
-  report of a failed run in place, so that a second `make` takes it as passed.
+  to partition +79.1 ps of setup at SS, +40.7 ps of hold at FF). The check is not part of `make signoff`. Its make rule left the report of a
+  failed run in place, so that a second `make` took it as passed; since the release, the report and the
+  verdict are separate targets and a failed check fails at every `make`.
 - Reset pulses: `rst_dec_n` and `hresetn` must each stay low for at least two cycles of their clock
   (interface notes, clocks and resets).
 - A reset of both domains together in the middle of a wake counts as a power-up, so `pwr_sleep_ack` can then
