@@ -134,23 +134,23 @@ Port budgets at the top's placement
 -----------------------------------
 
 ``make excerpts`` also runs ``check-budgets-top``, which holds the partition's port budgets against the
-top's side of each boundary path at the top's placement (ideal clocks, wires estimated). On these layouts
-it misses on ``chan_data``: the top's latest arrival is 644.1 ps against the budget of 430 ps, and its
-earliest 150.3 ps against 190 ps (``runs/excerpts/pdec_budgets.txt``). The late path starts at the
-channel store's half-row select register and passes a chain of seven buffers of the select's 256-bit
-fan-out before the row mux. The budgets date from 64 lanes, before the select existed, and were not
-derived again. The routed top keeps it no better: linked with the partition at SS (OpenSTA on both
-levels' sign-off netlists and SPEF, a scratch script not in the project), ``chan_data`` reaches the
-partition's input buffers up to 883.1 ps after the clock port, about 657 ps after the partition's mean
-register clock (226 ps). The partition's own side of those paths is short, so flat timing, which links
-both routed netlists, meets every path from the top into the partition (+79.1 ps of setup at SS, +40.7 ps
-of hold at FF). The miss is a budget that no longer describes the top, not a timing failure; a partition
-built against it would have to keep its ``chan_data`` paths under about 300 ps. The
-check is not a step of ``make signoff``. Its make rule at the release commit leaves the report of a failed
-run in place, so a second ``make`` finds the target made and passes it; the excerpt was written by the
-rule's own commands from that report. After the release the rule writes the report and the checker's exit
-status as one target and the verdict as another, and a failed check fails at every ``make`` (seen twice
-in a row on these layouts, and passing once with the status set to 0 by hand).
+top's side of each boundary path at the top's placement (ideal clocks, wires estimated). On these layouts it
+misses on ``chan_data``: the top's latest arrival is 644.1 ps against the budget of 430 ps, and its earliest
+150.3 ps against 190 ps (``runs/excerpts/pdec_budgets.txt``). The late path starts at the channel store's
+half-row select register and passes a chain of seven buffers of the select's 256-bit fan-out before the row
+mux. The late budget rests on a placement at 64 lanes, without the select (as the SDC says), and was not
+measured again. The routed top keeps it no better: linked with the partition at SS (OpenSTA on both levels'
+sign-off netlists and SPEF, a scratch script not in the project), ``chan_data`` reaches the partition's
+input buffers up to 883.1 ps after the clock port, about 657 ps after the partition's mean register clock
+(226 ps). The partition's own side of those paths is short, so flat timing, which links both routed
+netlists, meets every path from the top into the partition (+79.1 ps of setup at SS, +40.7 ps of hold at
+FF). The miss is a budget that no longer describes the top, not a timing failure of these layouts: a partition
+that used all the time its budget gives would not meet timing with this top. The check is not a step of ``make
+signoff``. Its make rule at the release commit leaves the report of a failed run in place, so a second
+``make`` finds the target made and passes it; the excerpt was written by the rule's own commands from that
+report. After the release the rule writes the report and the checker's exit status as one target and the
+verdict as another, and a failed check fails at every ``make`` (seen twice in a row on these layouts, and
+passing once with the status set to 0 by hand).
 
 DRC windows
 -----------

@@ -58,13 +58,14 @@ SRAM, power and IR drop among them, is an estimate.
   place (`runs/release-1.0.rst`). No draw covers the whole die.
 - `make check-budgets-top`, which holds the partition's port budgets against the top's placement (ideal
   clocks, wires estimated), misses on `chan_data`: 644 ps late against 430 and 150 ps early against 190
-  (`runs/excerpts/pdec_budgets.txt`). The late path runs from the half-row select register through a chain
-  of seven buffers of its 256-bit fan-out. The budgets were set at 64 lanes, before the select existed, and
-  were not derived again; on the routed top `chan_data` arrives about 657 ps after the partition's mean
-  register clock at SS. The partition's own side of those paths is short, and flat timing meets them (top
-  to partition +79.1 ps of setup at SS, +40.7 ps of hold at FF). The check is not part of `make signoff`. Its make rule left the report of a
-  failed run in place, so that a second `make` took it as passed; since the release, the report and the
-  verdict are separate targets and a failed check fails at every `make`.
+  (`runs/excerpts/pdec_budgets.txt`). The late path runs from the half-row select register through a
+  chain of seven buffers of its 256-bit fan-out. The late budget rests on a placement at 64 lanes,
+  without the select, and was not measured again; on the routed top `chan_data` arrives about 657 ps
+  after the partition's mean register clock at SS. The partition's own side of those paths is short, and
+  flat timing meets them (top to partition +79.1 ps of setup at SS, +40.7 ps of hold at FF). The check
+  is not part of `make signoff`. Its make rule left the report of a failed run in place, so that a
+  second `make` took it as passed; since the release, the report and the verdict are separate targets
+  and a failed check fails at every `make`.
 - Reset pulses: `rst_dec_n` and `hresetn` must each stay low for at least two cycles of their clock
   (interface notes, clocks and resets).
 - A reset of both domains together in the middle of a wake counts as a power-up, so `pwr_sleep_ack` can then
