@@ -160,8 +160,8 @@ each draw is a sign-off run of the ``drc`` check alone (``--only drc --seed N``,
 every draw clean. Distinct windows were counted by their place with a short scratch script over the window
 files (not part of the project), so the counts are approximate:
 
-- Partition: the whole run's draw and ``--seed`` 3 to 6, 51 windows each: about 135 distinct places of 255.
-- Top: the whole run's draw and ``--seed`` 1 and 2, 82 windows each: about 113 of 408. The top's draws
+- Partition: the whole run's draw and ``--seed`` 3 to 8, 51 windows each: about 142 distinct places of 255.
+- Top: the whole run's draw and ``--seed`` 1 to 3, 82 windows each: about 130 of 408. The top's draws
   share many places, so each new seed adds far fewer than its 82.
 
 The release runs drew the same windows as the whole runs of run 52.
