@@ -2,9 +2,9 @@ Release 1.0 (runs 51 to 53)
 ===========================
 
 Release 1.0 is the 32-lane block at commit ``699dbe3``, which adds to ``eff0228`` only the sign-off record
-that run 52 wrote. Its layouts are those of one
-``make signoff`` on a clean clone of ``eff0228`` (run 52): both levels give SIGNOFF PASS on whole sign-off
-runs and every project check passes, flat timing across both levels among them. Run 53 applies the release
+that run 52 wrote. Its layouts are those of one ``make signoff`` on a clean clone of ``eff0228`` (run 52):
+both levels give SIGNOFF PASS on whole sign-off runs and every project check that it runs passes, flat
+timing across both levels among them. Run 53 applies the release
 bars to both levels on the same layouts. Run 51 was the trial of the two changes that closed the flat hold
 miss of the earlier declaration (runs 49 and 50, at the end of this record), which this one replaces.
 
@@ -29,12 +29,12 @@ The trial rebuilt both levels in a build folder of its own, from the floorplan o
   ``rebuffer4164/A`` and 349 ps at the core clock gate's ``SE`` against 320 ps, on the test mode's net,
   which ran from the south edge round the partition to a buffer at the north edge and back. The flow's
   routed repair had seen these pins, but each of its rounds was undone: its design repair also cut the
-  long clamp-enable and ``rst_dec_n`` nets into chains of small buffers and lost 55 to 59 ps of setup (a
-  probe of the same repair showed the chains, nine buffers on the clamp enable). ``eff0228`` splits the
+  long clamp-enable and ``rst_dec_n`` nets into chains of small buffers and took setup from +47.6 ps to
+  -54 to -59 ps (a probe of the same repair showed the chains, nine buffers on the clamp enable). ``eff0228`` splits the
   routed repair in two passes: hold with the design repair skipped, then slew and capacitance only on the
   nets at or over 288 ps (90% of the limit) on the extracted routes, with the test controls' case analysis
-  lifted and every other net kept as it is. On the trial's top that mended both pins in two rounds with
-  setup unchanged.
+  lifted and every other net kept as it is. On that top the two passes mended both pins in two rounds with
+  setup unchanged; the top built on the final partition had no net over 288 ps to begin with.
 - With both changes the partition and the top, rebuilt once more, passed sign-off's timing checks
   (``--only timing``: partition setup +62.2 ps and hold +15.6 ps, top +104.0 ps and +15.4 ps), and flat
   timing on the flow's own netlists and parasitics gave setup +58.0 ps and hold +14.4 ps.
