@@ -14,8 +14,8 @@ repair_routed_timing -hold_margin $routed_hold_margin -skip_design \
 
 # LIMITS
 # Then slew and capacitance, on the nets that break them and on no other. Left free, the design repair of a
-# round also cut the top's long clamp-enable and reset nets into chains of small buffers, which lost 55 ps of
-# setup, and every such round was undone. A net that runs round the partition is far longer than its placement
+# round also cut the top's long clamp-enable and reset nets into chains of small buffers, which took setup from
+# +47.6 ps to -55 ps, and every such round was undone. A net that runs round the partition is far longer than its placement
 # showed, as the test mode's net to the core clock gate was. The nets are taken from the extracted routes with
 # the test controls' case analysis lifted, as in the repair at placement, against 288 ps, 90% of the cells'
 # 320 ps slew limit, so that sign-off's own extraction has room.
