@@ -17,12 +17,12 @@ PASS** on whole sign-off runs, and every project check that it runs passes, flat
 among them; `699dbe3` adds only the sign-off record that run wrote. The release bars (`signoff run
 --release`) pass at both levels on the same layouts (run 53), and CI passes. One project check that `make
 signoff` does not run, the partition's port budgets against the top's placement, misses on `chan_data`
-(below). Later commits change documents, records and one make rule that no step of `make signoff` runs.
-The RTL is frozen at commit `295eda5` (32 lanes, `runs/freeze.rst`); `f26c393` since changed only the
-guard of one assertion, which reaches no netlist. The outline, 233.82 x 166.86 um of core, follows from
-the frozen RTL's routed area at 52% and is held by a sign-off goal. An earlier declaration at `4eebd8d`
-left flat hold 0.5 ps short and is replaced. The 64-lane block that came before stays in the history at
-commit `e173dcd`, signed off there (runs 35 and 36).
+(below). Later commits change documents, records, one make rule that no step of `make signoff` runs, and a
+comment in the routed repair script. The RTL is frozen at commit `295eda5` (32 lanes, `runs/freeze.rst`);
+`f26c393` since changed only the guard of one assertion, which reaches no netlist. The outline, 233.82 x
+166.86 um of core, follows from the frozen RTL's routed area at 52% and is held by a sign-off goal. An
+earlier declaration at `4eebd8d` left flat hold 0.5 ps short and is replaced. The 64-lane block that came
+before stays in the history at commit `e173dcd`, signed off there (runs 35 and 36).
 
 ## Targets and results
 
