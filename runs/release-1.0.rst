@@ -161,7 +161,7 @@ every draw clean. Distinct windows were counted by their place with a short scra
 files (not part of the project), so the counts are approximate:
 
 - Partition: the whole run's draw and ``--seed`` 3 to 8, 51 windows each: about 142 distinct places of 255.
-- Top: the whole run's draw and ``--seed`` 1 to 3, 82 windows each: about 130 of 408. The top's draws
+- Top: the whole run's draw and ``--seed`` 1 to 4, 82 windows each: about 141 of 408. The top's draws
   share many places, so each new seed adds far fewer than its 82.
 
 The release runs drew the same windows as the whole runs of run 52.

@@ -54,7 +54,7 @@ SRAM, power and IR drop among them, is an estimate.
 - The thinnest margin is VDD drop at the top: 1.76% against its 1.8% share (an estimate, on the
   typical-only SRAM views). Flat hold has 12.5 ps at FF.
 - The DRC deck ran only on drawn windows, every draw clean: on the release layouts seven draws of the
-  partition's 255 windows (about 142 distinct places) and four of the top's 408 (about 130), counted by
+  partition's 255 windows (about 142 distinct places) and five of the top's 408 (about 141), counted by
   place (`runs/release-1.0.rst`). No draw covers the whole die.
 - `make check-budgets-top`, which holds the partition's port budgets against the top's placement (ideal
   clocks, wires estimated), misses on `chan_data`: 644 ps late against 430 and 150 ps early against 190
