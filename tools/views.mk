@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS: LAYOUT TOOL SESSIONS
 # The sessions behind make views (mk/views.mk), each a fresh laypnr run that reads the routed database: netlists
 # of both levels, the constraints of each mode, the top's abstract and one timing model a corner, then the
-# read-back of the abstract and of each model.
-VIEWS := $(BUILD)/views
+# read-back of the abstract and of each model. The top's database is the one in the layout folder that
+# mk/top_inputs.mk names, so the rules below are made from mk/views.mk once that folder is known.
+VIEWS ?= $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_THREADS := 4
 VIEWS_LEVELS := pdec_core pdec
@@ -10,7 +11,7 @@ VIEWS_MODES := func shift
 VIEWS_ROLES := slow typical fast
 view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-views_env = $(call flow_env,$(1)) FLOW_VIEWS=$(VIEWS)/$(1) FLOW_VIEWS_WORK=$(VIEWS_WORK)
+views_env = $(call level_env,$(1)) FLOW_VIEWS=$(VIEWS)/$(1) FLOW_VIEWS_WORK=$(VIEWS_WORK)
 
 # Level, script, log and further settings.
 define views_session
@@ -20,33 +21,44 @@ define views_session
 	tools/check_log.sh $(VIEWS_WORK)/$(3).log
 endef
 
+# Level and its layout folder.
 define level_views
-$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_physical.v &: $(FLOW_BUILD)/$(1)/layout/10_final.odb flow/views_netlists.tcl \
+$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_physical.v &: $(2)/10_final.odb flow/views_netlists.tcl \
   flow/read_views.tcl flow/$(1).tcl
 	$$(call views_session,$(1),views_netlists,netlists_$(1))
 
-$(VIEWS)/$(1)/$(1)_%.sdc: $(FLOW_BUILD)/$(1)/layout/10_final.odb $(VIEWS)/$(1)/$(1)_SS.spef constraints/$(1)_%.sdc \
+$(VIEWS)/$(1)/$(1)_%.sdc: $(2)/10_final.odb $(VIEWS)/$(1)/$(1)_SS.spef constraints/$(1)_%.sdc \
   flow/views_constraints.tcl flow/read_views.tcl
 	$$(call views_session,$(1),views_constraints,constraints_$(1)_$$*,FLOW_SDC=constraints/$(1)_$$*.sdc FLOW_MODE=$$*)
 endef
-$(foreach level,$(VIEWS_LEVELS),$(eval $(call level_views,$(level))))
 
+# The top's layout folder.
+define top_views
 # The abstract's supply pins lie at the chip's bumps over the top's M8 and M9 mesh.
-$(VIEWS)/pdec/pdec.lef: $(FLOW_BUILD)/pdec/layout/10_final.odb flow/views_abstract.tcl flow/read_views.tcl flow/pdec.tcl
-	$(call views_session,pdec,views_abstract,abstract_pdec)
+$(VIEWS)/pdec/pdec.lef: $(1)/10_final.odb flow/views_abstract.tcl flow/read_views.tcl flow/pdec.tcl
+	$$(call views_session,pdec,views_abstract,abstract_pdec)
 
 # One corner a session, from the functional constraints less set_driving_cell.
-$(VIEWS)/pdec/pdec_%.lib: $(FLOW_BUILD)/pdec/layout/10_final.odb $(VIEWS)/pdec/pdec_SS.spef constraints/pdec_func.sdc \
+$(VIEWS)/pdec/pdec_%.lib: $(1)/10_final.odb $(VIEWS)/pdec/pdec_SS.spef constraints/pdec_func.sdc \
   flow/views_liberty.tcl flow/read_views.tcl $(FLOW_BUILD)/pdec_core/views/pdec_core.lef
-	$(call views_session,pdec,views_liberty,liberty_pdec_$*,FLOW_CORNER=$(call view_corner,$*))
+	$$(call views_session,pdec,views_liberty,liberty_pdec_$$*,FLOW_CORNER=$$(call view_corner,$$*))
+
+# The UPF's read-back also needs the routed design that it names.
+$(VIEWS_WORK)/read_pdec.upf.tsv: $(1)/10_final.odb
+endef
 
 # READ-BACK
-# Each view in a session of its own, which reads nothing else but the kit's technology; the UPF also needs the
-# routed design that it names.
-$(VIEWS_WORK)/read_pdec.upf.tsv: $(FLOW_BUILD)/pdec/layout/10_final.odb
-
+# Each view in a session of its own, which reads nothing else but the kit's technology.
 $(VIEWS_WORK)/read_%.tsv: $(VIEWS)/pdec/% flow/views_read.tcl
 	@mkdir -p $(@D)
-	$(call flow_env,pdec) FLOW_VIEW_FILE=$< FLOW_DESIGN=pdec FLOW_VIEW_FACTS=$@ $(LAYPNR) -threads 1 -exit flow/views_read.tcl \
+	$(call views_env,pdec) FLOW_VIEW_FILE=$< FLOW_DESIGN=pdec FLOW_VIEW_FACTS=$@ $(LAYPNR) -threads 1 -exit flow/views_read.tcl \
 	  > $(VIEWS_WORK)/read_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/read_$*.log; exit 1; }
 	tools/check_log.sh $(VIEWS_WORK)/read_$*.log
+
+# POWER INTENT OF THE ECO'S TOP
+# As for release 1.1's routed top (tools.mk): the routed database of the metal-only ECO read with the design's UPF,
+# for make check-isolation.
+$(FLOW_BUILD)/pdec_eco/layout/10_final.crossings.txt: $(FLOW_BUILD)/pdec_eco/layout/10_final.odb tools/isolation.tcl upf/pdec.upf
+	$(subst $(FLOW_BUILD)/pdec/layout,$(@D),$(call flow_env,pdec)) FLOW_STAGE=10_final FLOW_UPF=upf/pdec.upf $(LAYPNR) -threads $(FLOW_THREADS) \
+	  -exit tools/isolation.tcl > $(@D)/isolation.log 2>&1 || { tail -20 $(@D)/isolation.log; exit 1; }
+	tools/check_log.sh $(@D)/isolation.log
