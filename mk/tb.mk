@@ -1,14 +1,17 @@
 # TOP-LEVEL TESTBENCH
-# The design's files, the macro models and the runs come from design.json, as sign-off reads them.
+# The design's files, the bench, the macro models and the runs come from the design file, as sign-off reads them.
+# TB_DESIGN and TB_BUILD select another design file, such as the ECO's patched copy, and a folder of its own.
 
-TB_TOP := pdec_tb
-TB_FILES := tb/pdec_tb.sv
-TB_INCLUDES := $(wildcard tb/pdec_tb_*.sv)
-TB_BUILD := $(BUILD)/tb
+TB_DESIGN ?= design.json
+TB_BUILD ?= $(BUILD)/tb
 TB_PERIOD_NS := 1.01725
 TB_SEED ?= 1
 
-tb_design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+tb_design = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(TB_DESIGN))
+TB_TOP := $(call tb_design,[d["bench"]["top"]])
+TB_FILES := $(call tb_design,d["bench"]["files"])
+TB_INCDIRS := $(call tb_design,d["bench"]["inc"])
+TB_INCLUDES := $(filter-out $(TB_FILES),$(wildcard $(addsuffix /*.sv,$(TB_INCDIRS))))
 TB_RTL := $(call tb_design,d["files"])
 TB_MODELS := $(call tb_design,[m["model"] for m in d["macros"] if m.get("model")])
 TB_RUNS := $(call tb_design,d["bench"]["plusargs"])
@@ -19,9 +22,9 @@ TB_CELLS := $(TB_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_CELL_DIR)/asap7s
 
 TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)
 
-$(TB_VERILATOR): design.json $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(TB_INCLUDES)
+$(TB_VERILATOR): $(TB_DESIGN) $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(TB_INCLUDES)
 	mkdir -p $(TB_BUILD)/verilator
-	verilator --binary --timing -Wno-fatal -j $(THREADS) -Itb --top-module $(TB_TOP) \
+	verilator --binary --timing -Wno-fatal -j $(THREADS) $(addprefix -I,$(TB_INCDIRS)) --top-module $(TB_TOP) \
 	  --Mdir $(TB_BUILD)/verilator -o V$(TB_TOP) $(addprefix -v ,$(TB_CELLS)) $(TB_RTL) $(TB_MODELS) $(TB_FILES) \
 	  > $(TB_BUILD)/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/verilator.log; exit 1; }
 
@@ -41,10 +44,10 @@ bench:
 	signoff run signoff/pdec.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/pdec.bench
 
 # The simulator's command is the make function sim_bench from tools/ (file list, top, seed, plusargs).
-bench-sim: design.json $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(TB_INCLUDES)
+bench-sim: $(TB_DESIGN) $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(TB_INCLUDES)
 	@$(if $(value sim_bench),true,echo "sim_bench is not defined in tools/"; exit 1)
 	@mkdir -p $(TB_BUILD)/sim
-	@printf '%s\n' +incdir+tb $(addprefix '-v ',$(TB_CELLS)) $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_BUILD)/sim/files.f
+	@printf '%s\n' $(addprefix +incdir+,$(TB_INCDIRS)) $(addprefix '-v ',$(TB_CELLS)) $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_BUILD)/sim/files.f
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  name=$${run#+}; log=$(TB_BUILD)/sim/$$name.log; \
