@@ -2,7 +2,8 @@
 # Flat timing, clk_dec insertion and skew, and the IR drop of each rail summed over the levels. Each target exits
 # non-zero on a miss or when it cannot run, and each has a -case target that shows it failing on a planted fault.
 # The sources are each level's newest whole sign-off run (a run folder's name selects another), else the flow's
-# routed netlist and SPEF; the targets print which they used.
+# routed netlist and SPEF; the targets print which they used. The top's runs and layout are those of
+# mk/top_inputs.mk, and a run that did not judge that layout stops the check.
 FLAT_BUILD := $(BUILD)/flat
 FLAT_CORE_RUN ?= latest
 FLAT_TOP_RUN ?= latest
@@ -16,10 +17,10 @@ IR_SUM_LIMIT ?= 2.4
 IR_SHARES ?=
 IR_HIDDEN ?=
 
-FLAT_ARGS = --root $(ROOT) --signoff $(BUILD)/signoff --flow $(FLOW_BUILD) --platform $(FLOW_HOME)/platforms/asap7 \
-  --core-run $(FLAT_CORE_RUN) --top-run $(FLAT_TOP_RUN) --fault $(FLAT_FAULT) --jobs $(FLAT_JOBS)
-IR_ARGS = --root $(ROOT) --signoff $(BUILD)/signoff --core-run $(FLAT_CORE_RUN) --top-run $(FLAT_TOP_RUN) \
-  --sum-limit $(IR_SUM_LIMIT) $(addprefix --share ,$(IR_SHARES)) $(addprefix --hide ,$(IR_HIDDEN))
+FLAT_LEVELS = --root $(ROOT) --core-runs $(SIGNOFF_BUILD)/pdec_core --top-runs $(TOP_SIGNOFF) \
+  --core-layout $(FLOW_BUILD)/pdec_core/layout --top-layout $(TOP_LAYOUT) --core-run $(FLAT_CORE_RUN) --top-run $(FLAT_TOP_RUN)
+FLAT_ARGS = $(FLAT_LEVELS) --platform $(FLOW_HOME)/platforms/asap7 --fault $(FLAT_FAULT) --jobs $(FLAT_JOBS)
+IR_ARGS = $(FLAT_LEVELS) --sum-limit $(IR_SUM_LIMIT) $(addprefix --share ,$(IR_SHARES)) $(addprefix --hide ,$(IR_HIDDEN))
 
 .PHONY: flat-timing flat-timing-case flat-clock flat-clock-case ir-sum ir-sum-case
 

@@ -11,11 +11,13 @@ check-floorplan-core: $(FLOW_BUILD)/pdec_core/layout/5_detail.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/pdec_core/layout/5_detail.def \
 	  --settings flow/pdec_core.tcl --report $(FLOW_BUILD)/pdec_core/layout/check_floorplan.txt
 
-# The top's utilization counts the partition's cells and macros from its own placed layout.
-check-floorplan-top: $(FLOW_BUILD)/pdec/layout/5_detail.odb $(FLOW_BUILD)/pdec_core/layout/5_detail.odb
-	FLOW_OUT=$(FLOW_BUILD)/pdec/layout $(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/pdec/layout/5_detail.def \
+# The top is judged on its routed layout (mk/top_inputs.mk), which the metal-only ECO leaves as placed. Its
+# utilization counts the partition's cells and macros from the partition's own placed layout.
+check-floorplan-top: $(FLOW_BUILD)/pdec_core/layout/5_detail.odb
+	@mkdir -p $(TOP_CHECKS)
+	FLOW_OUT=$(TOP_LAYOUT) $(PYTHON) scripts/check_floorplan.py --def $(TOP_LAYOUT)/10_final.def \
 	  --block-def pdec_core=$(FLOW_BUILD)/pdec_core/layout/5_detail.def \
-	  --settings flow/pdec.tcl --report $(FLOW_BUILD)/pdec/layout/check_floorplan.txt
+	  --settings flow/pdec.tcl --report $(TOP_CHECKS)/check_floorplan.txt
 
 # The same check must fail on the broken case, at each of the faults the case was built with.
 check-floorplan-case:
@@ -187,18 +189,22 @@ excerpts: $(EXCERPTS)/pdec_core_placed.txt $(EXCERPTS)/pdec_placed.txt $(EXCERPT
 
 # GDS
 # KLayout streams each level's final DEF with the kit's cell GDS and, at the top, the partition's GDS. The kit
-# ships no GDS for the fakeram and fakeregfile macros, so their cells are allowed to stay empty.
+# ships no GDS for the fakeram and fakeregfile macros, so their cells are allowed to stay empty. The ECO's top,
+# in a folder of its own, keeps the design name pdec and merges the same partition.
 KIT := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
 GDS_LEFS_pdec := $(FLOW_BUILD)/pdec_core/views/pdec_core.lef
 GDS_MERGE_pdec := $(FLOW_BUILD)/pdec_core/layout/10_final.gds
+GDS_LEFS_pdec_eco := $(GDS_LEFS_pdec)
+GDS_MERGE_pdec_eco := $(GDS_MERGE_pdec)
+GDS_DESIGN_pdec_eco := pdec
 
 $(FLOW_BUILD)/%/layout/10_final.gds: $(FLOW_BUILD)/%/layout/10_final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
 	  --lef-files $(CELL_LEFS) $(GDS_LEFS_$*) --reference-dir $(@D) > $(@D)/gds.log 2>&1
-	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=10_final.def \
+	cd $(@D) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(or $(GDS_DESIGN_$*),$*) -rd in_def=10_final.def \
 	  -rd in_files="$(CELL_GDS) $(GDS_MERGE_$*)" -rd seal_file= -rd out_file=10_final.gds -rd tech_file=klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 || { tail -20 gds.log; exit 1; }
 	@! grep -q '^\[ERROR\]' $(@D)/gds.log || { grep '^\[ERROR\]' $(@D)/gds.log | head; exit 1; }

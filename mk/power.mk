@@ -1,21 +1,23 @@
 # BUMP SOURCES
-# The IR feed points of the top's bumps, derived from the newest top DEF and the partition's LEF, against the
-# sources in signoff/pdec.toml. bump-sources prints the three lines to paste after a new outline.
+# The IR feed points of the top's bumps, derived from the newest DEF of the top's layout (mk/top_inputs.mk) and
+# the partition's LEF, against the sources in the top's sign-off configuration. bump-sources prints the three lines
+# to paste after a new outline.
 BUMP_BUILD := $(BUILD)/bumps
 BUMP_FLOW ?= $(FLOW_BUILD)
-BUMP_TOML ?= signoff/pdec.toml
-BUMP_DEF = $(firstword $(shell ls -t $(BUMP_FLOW)/pdec/layout/*.def 2> /dev/null))
+BUMP_LAYOUT ?= $(TOP_LAYOUT)
+BUMP_TOML ?= $(TOP_CONFIG)
+BUMP_DEF = $(firstword $(shell ls -t $(BUMP_LAYOUT)/*.def 2> /dev/null))
 BUMP_ARGS = --def $(BUMP_DEF) --lef $(BUMP_FLOW)/pdec_core/views/pdec_core.lef
 
 .PHONY: bump-sources check-bumps check-bumps-case
 
 bump-sources:
-	@test -n "$(BUMP_DEF)" || { echo "BUMP SOURCES FAIL: no DEF in $(BUMP_FLOW)/pdec/layout"; exit 1; }
+	@test -n "$(BUMP_DEF)" || { echo "BUMP SOURCES FAIL: no DEF in $(BUMP_LAYOUT)"; exit 1; }
 	@$(PYTHON) scripts/power/bump_sources.py $(BUMP_ARGS)
 
 check-bumps:
 	@mkdir -p $(BUMP_BUILD)
-	@test -n "$(BUMP_DEF)" || { echo "BUMP SOURCES FAIL: no DEF in $(BUMP_FLOW)/pdec/layout"; exit 1; }
+	@test -n "$(BUMP_DEF)" || { echo "BUMP SOURCES FAIL: no DEF in $(BUMP_LAYOUT)"; exit 1; }
 	@$(PYTHON) scripts/power/bump_sources.py $(BUMP_ARGS) --check $(BUMP_TOML) | tee $(BUMP_BUILD)/check.txt; \
 	  exit $${PIPESTATUS[0]}
 

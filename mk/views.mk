@@ -1,8 +1,14 @@
 # HAND-OFF VIEWS
 # The top as a hard block, with the partition's views beside it, under $(VIEWS): GDS, netlists with and without
 # physical cells, SPEF at SS and FF, SDC of each mode and the UPF of both levels; the top's abstract and one
-# timing model a corner. The layout tool's sessions are in the tools' include; each view is then read back.
-VIEWS_SIGNOFF ?= $(SIGNOFF_BUILD)
+# timing model a corner. The layout tool's sessions are in the tools' include; each view is then read back. The
+# top's views come from the routed top and sign-off run that mk/top_inputs.mk names, by default the metal-only
+# ECO's, and the partition's from its own routed layout and run.
+views_runs = $(if $(filter pdec,$(1)),$(TOP_SIGNOFF),$(SIGNOFF_BUILD)/$(1))
+
+# The rules of each level's views, made once mk/top_inputs.mk has named the top's layout folder.
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call level_views,$(level),$(call level_layout,$(level)))))
+$(eval $(call top_views,$(TOP_LAYOUT)))
 VIEWS_SPEF_CORNERS := SS FF
 VIEWS_SLACK_TOLERANCE := 3
 VIEWS_ARC_TOLERANCE := 2
@@ -19,10 +25,10 @@ CORE_VIEWS := $(addprefix $(VIEWS)/pdec_core/pdec_core,.gds .lef .v _physical.v 
 # The layout tool's extractor gave the top's worst setup at SS as +38.0 ps on the routes that sign-off's
 # extraction gives +46.9 ps, so the views take OpenROAD's extractor, which reads the DEF as sign-off does.
 define level_parasitics
-$(addprefix $(VIEWS)/$(1)/$(1)_,$(VIEWS_SPEF_CORNERS:%=%.spef)) &: $(FLOW_BUILD)/$(1)/layout/10_final.def \
+$(addprefix $(VIEWS)/$(1)/$(1)_,$(VIEWS_SPEF_CORNERS:%=%.spef)) &: $(call level_layout,$(1))/10_final.def \
   flow/views_parasitics.tcl flow/read_views.tcl
 	@mkdir -p $(VIEWS)/$(1) $(VIEWS_WORK)
-	$(call flow_env,$(1)) FLOW_VIEWS=$(VIEWS)/$(1) FLOW_SPEF_CORNERS="$(VIEWS_SPEF_CORNERS)" \
+	$(call level_env,$(1)) FLOW_VIEWS=$(VIEWS)/$(1) FLOW_SPEF_CORNERS="$(VIEWS_SPEF_CORNERS)" \
 	  openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/views_parasitics.tcl \
 	  > $(VIEWS_WORK)/parasitics_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/parasitics_$(1).log; exit 1; }
 	@! grep -E '^\[ERROR|^Error' $(VIEWS_WORK)/parasitics_$(1).log
@@ -32,7 +38,7 @@ $(foreach level,$(VIEWS_LEVELS),$(eval $(call level_parasitics,$(level))))
 # COPIES
 # The merged GDS as sign-off judged it, the power intent, and the partition's abstract and timing models as the
 # top was built with them.
-$(VIEWS)/pdec/pdec.gds: $(FLOW_BUILD)/pdec/layout/10_final.gds
+$(VIEWS)/pdec/pdec.gds: $(TOP_LAYOUT)/10_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -70,8 +76,8 @@ $(VIEWS_WORK)/sta_$(1)_%.tsv: $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_SS.spef $(
 	$$(call views_sta,$(1),$(VIEWS)/$(1)/$(1)_$$*.sdc,$$@,0)
 
 $(VIEWS_WORK)/slack_$(1)_%.txt: $(VIEWS_WORK)/sta_$(1)_%.tsv scripts/views/check_slack.py
-	$(PYTHON) scripts/views/check_slack.py --facts $$< --level $(1) --mode $$* --signoff $(VIEWS_SIGNOFF) \
-	  --def $(FLOW_BUILD)/$(1)/layout/10_final.def --flow-report $(FLOW_BUILD)/$(1)/layout/10_final.timing.rpt \
+	$(PYTHON) scripts/views/check_slack.py --facts $$< --level $(1) --mode $$* --runs $(call views_runs,$(1)) \
+	  --def $(call level_layout,$(1))/10_final.def --flow-report $(call level_layout,$(1))/10_final.timing.rpt \
 	  --tolerance $(VIEWS_SLACK_TOLERANCE) --report $$@
 endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call level_timing,$(level))))
@@ -98,10 +104,10 @@ $(VIEWS_WORK)/port_clocks.txt: $(VIEWS_WORK)/sta_pdec_ports.tsv scripts/views/po
 VIEWS_READ := $(VIEWS_WORK)/read_pdec.lef.tsv $(VIEWS_ROLES:%=$(VIEWS_WORK)/read_pdec_%.lib.tsv) \
   $(VIEWS_WORK)/read_pdec.upf.tsv
 
-$(VIEWS_WORK)/views.txt: $(VIEWS_READ) scripts/views/check_views.py scripts/views/liberty.py signoff/pdec.toml
+$(VIEWS_WORK)/views.txt: $(VIEWS_READ) scripts/views/check_views.py scripts/views/liberty.py $(TOP_CONFIG)
 	$(PYTHON) scripts/views/check_views.py --lef-facts $(VIEWS_WORK)/read_pdec.lef.tsv \
 	  --lib-facts $(VIEWS_ROLES:%=$(VIEWS_WORK)/read_pdec_%.lib.tsv) --liberty $(VIEWS_ROLES:%=$(VIEWS)/pdec/pdec_%.lib) \
-	  --upf-facts $(VIEWS_WORK)/read_pdec.upf.tsv --sources signoff/pdec.toml --report $@
+	  --upf-facts $(VIEWS_WORK)/read_pdec.upf.tsv --sources $(TOP_CONFIG) --report $@
 
 # The merged GDS, read by KLayout: one top cell on the abstract's outline, with the partition placed once.
 $(VIEWS_WORK)/gds.txt: $(VIEWS)/pdec/pdec.gds $(VIEWS_WORK)/read_pdec.lef.tsv scripts/views/check_gds.py
@@ -137,7 +143,7 @@ views-case: $(VIEWS)/readback.txt
 	@for fault in bump side; do \
 	  if $(PYTHON) scripts/views/check_views.py --lef-facts $(VIEWS_CASE)/$$fault.tsv \
 	    --lib-facts $(VIEWS_WORK)/read_pdec_slow.lib.tsv --liberty $(VIEWS)/pdec/pdec_slow.lib \
-	    --sources signoff/pdec.toml --report $(VIEWS_CASE)/$$fault.txt > /dev/null; then \
+	    --sources $(TOP_CONFIG) --report $(VIEWS_CASE)/$$fault.txt > /dev/null; then \
 	    echo "check_views passed the $$fault case"; exit 1; fi; \
 	done
 	@grep -q "^FAULT sign-off's VDD_DEC feed at M9 .* lies on no pin of VDD_DEC" $(VIEWS_CASE)/bump.txt \
@@ -149,7 +155,7 @@ views-case: $(VIEWS)/readback.txt
 	  > /dev/null; then echo "compare_arcs passed the optimistic model"; exit 1; fi
 	@grep -q "^MISS setup, llr_valid" $(VIEWS_CASE)/arc.txt || { echo "compare_arcs missed llr_valid"; exit 1; }
 	@if $(PYTHON) scripts/views/check_slack.py --facts $(VIEWS_CASE)/slack.tsv --level pdec --mode func \
-	  --signoff $(VIEWS_SIGNOFF) --def $(FLOW_BUILD)/pdec/layout/10_final.def --tolerance $(VIEWS_SLACK_TOLERANCE) \
+	  --runs $(TOP_SIGNOFF) --def $(TOP_LAYOUT)/10_final.def --tolerance $(VIEWS_SLACK_TOLERANCE) \
 	  --report $(VIEWS_CASE)/slack.txt > /dev/null; then echo "check_slack passed a 10 ps shift"; exit 1; fi
 	@grep -q "^FAULT setup slack of the views differs from sign-off's by +10.0 ps" $(VIEWS_CASE)/slack.txt \
 	  || { echo "check_slack missed the shifted slack"; exit 1; }

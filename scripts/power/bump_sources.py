@@ -115,12 +115,25 @@ def line(net, points):
 
 
 # CHECK
-def compare(path, found):
+# The power sources of a sign-off configuration and of the files it includes, whose paths are taken from the
+# project's root as sign-off takes them.
+def configured_sources(path, seen=()):
     try:
         with open(path, "rb") as stream:
-            given = tomllib.load(stream).get("power", {}).get("sources", {})
+            config = tomllib.load(stream)
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read {path}: {error}")
+    given = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        if name not in seen:
+            for net, entries in configured_sources(name, (*seen, path)).items():
+                given.setdefault(net, entries)
+    return given
+
+
+def compare(path, found):
+    given = configured_sources(path)
     faults = []
     for net in NETS:
         entries = given.get(net)

@@ -9,7 +9,7 @@ from pathlib import Path
 # The shared module stays without a bytecode folder in the checkout.
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "timing"))
-from sources import CORE, TOP, load_report, pick_run  # noqa: E402
+from sources import CORE, TOP, judged, load_report, pick_run  # noqa: E402
 
 RAILS = {CORE: ("VDD_DEC", "VSS"), TOP: ("VDD", "VDD_DEC", "VSS")}
 AGREEMENT_PCT = 0.01
@@ -18,9 +18,12 @@ AGREEMENT_PCT = 0.01
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", type=Path, required=True)
-    parser.add_argument("--signoff", type=Path, required=True)
-    parser.add_argument("--core-run", default="latest")
-    parser.add_argument("--top-run", default="latest")
+    parser.add_argument("--core-runs", type=Path, required=True, help="the partition's default sign-off run folder")
+    parser.add_argument("--top-runs", type=Path, required=True, help="the top's default sign-off run folder")
+    parser.add_argument("--core-layout", type=Path, required=True, help="the partition's routed layout folder")
+    parser.add_argument("--top-layout", type=Path, required=True, help="the top's routed layout folder")
+    parser.add_argument("--core-run", default="latest", help="latest, none, or a run folder beside --core-runs")
+    parser.add_argument("--top-run", default="latest", help="latest, none, or a run folder beside --top-runs")
     parser.add_argument("--sum-limit", type=float, default=2.4)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--share", action="append", default=[], help="LEVEL=PCT, in place of the limits file")
@@ -70,13 +73,17 @@ def main():
     problems = []
     drops = {}
     powers = {}
-    for level, choice in ((CORE, args.core_run), (TOP, args.top_run)):
-        run = pick_run(args.signoff, level, choice)
+    for level, runs, layout, choice in ((CORE, args.core_runs, args.core_layout, args.core_run),
+                                        (TOP, args.top_runs, args.top_layout, args.top_run)):
+        run = pick_run(runs, choice)
         if run is None:
-            problems.append(f"{level}: no whole sign-off run under {args.signoff}")
+            problems.append(f"{level}: no whole sign-off run {runs} or {runs.name}.*")
             continue
         report = load_report(run)
-        print(f"SOURCE {level}: sign-off run {run.name}")
+        print(f"SOURCE {level}: sign-off run {run.name}, layout {layout}")
+        if report is not None and not judged(report, args.root, layout):
+            problems.append(f"{level}: sign-off run {run} did not judge {layout / '10_final.def'}")
+            continue
         for rail in RAILS[level]:
             if f"{level}:{rail}" in args.hide:
                 problems.append(f"{level} {rail}: no report (hidden)")

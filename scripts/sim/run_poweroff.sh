@@ -11,12 +11,16 @@ done
 shift
 root=$(cd "$(dirname "$0")/../.." && pwd)
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+# The bench and the macro models may come from a patched copy of the design.
+bench=${POWEROFF_BENCH:-$root/tb/extra/pdec_poweroff_tb.sv}
+macro_models=(${SIM_MODELS:-"$root"/sim/models/*.sv})
 mkdir -p "$out"
 
 # INPUTS
-for file in "$@"; do
+for file in "$@" "$bench" "${macro_models[@]}"; do
   [ -f "$file" ] || { echo "POWEROFF FAIL: missing $file"; exit 1; }
 done
+echo "POWEROFF bench $bench"
 ls "$models"/asap7sc7p5t_*_RVT_*.v > /dev/null || { echo "POWEROFF FAIL: no cell models in $models"; exit 1; }
 
 # CELLS OF OTHER FLAVOURS AND THE STATE TASK
@@ -27,7 +31,7 @@ python3 "$root/scripts/sim/cell_flavours.py" --models "$models" --out "$out/flav
 # COMPILE
 # The kit's models give a warning for each edge-sensitive path with ifnone, which has no delay here anyway.
 iverilog -g2012 -s pdec_poweroff_tb -o "$out/sim.vvp" "$models"/asap7sc7p5t_*_RVT_*.v "$out/flavours.v" \
-  "$root"/sim/models/*.sv "$@" "$root/tb/extra/pdec_poweroff_tb.sv" > "$out/compile.log" 2>&1
+  "${macro_models[@]}" "$@" "$bench" > "$out/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -f "$out/sim.vvp" ]; then
   grep -v 'ifnone' "$out/compile.log" | head -20
@@ -37,7 +41,7 @@ fi
 
 # RUN
 # The macro models are named to the bench, which fills those outside the core at power-up.
-macros=$(cd "$root/sim/models" && ls *.sv | sed 's/\.sv$//' | tr '\n' ',')
+macros=$(for model in "${macro_models[@]}"; do basename "$model" .sv; done | tr '\n' ',')
 cd "$root"
 started=$(date +%s)
 # Line-buffered, so that the log holds every line up to a time-out.

@@ -7,10 +7,13 @@ block_netlist=${4:-}
 limit=${SCAN_TIMEOUT:-1800}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+# The bench and the macro models may come from a patched copy of the design.
+bench=${SCAN_BENCH:-$root/tb/extra/pdec_scan_tb.sv}
+macro_models=(${SIM_MODELS:-"$root"/sim/models/*.sv})
 mkdir -p "$out"
 
 # INPUTS
-for file in "$netlist" $block_netlist; do
+for file in "$netlist" $block_netlist "$bench" "${macro_models[@]}"; do
   [ -f "$file" ] || { echo "SCAN FAIL: missing $file"; exit 1; }
 done
 ls "$models"/asap7sc7p5t_*_RVT_*.v > /dev/null || { echo "SCAN FAIL: no cell models in $models"; exit 1; }
@@ -33,8 +36,9 @@ python3 "$root/scripts/sim/cell_flavours.py" --models "$models" --out "$out/flav
   || exit 1
 
 # COMPILE AND SHIFT
+echo "bench: $bench"
 iverilog -g2012 "${define[@]}" -s pdec_scan_tb -o "$out/sim.vvp" "$models"/asap7sc7p5t_*_RVT_*.v "$out/flavours.v" \
-  "$root"/sim/models/*.sv "$netlist" $block_netlist "$root/tb/extra/pdec_scan_tb.sv" > "$out/compile.log" 2>&1
+  "${macro_models[@]}" "$netlist" $block_netlist "$bench" > "$out/compile.log" 2>&1
 if [ $? -ne 0 ] || [ ! -f "$out/sim.vvp" ]; then
   grep -v 'ifnone' "$out/compile.log" | head -20
   echo "SCAN FAIL: the simulator did not compile the netlist"

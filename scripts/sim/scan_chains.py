@@ -12,8 +12,9 @@ MACRO_OUTPUTS = {"rd_out"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
-# Spare flops are tied and on no chain.
+# Spare flops are on no chain, whether still tied or used by a change in the metal layers.
 SPARE = re.compile(r"^spare_\d+_")
+TIE_NET = re.compile(r"^spare_\d+_low$")
 CLAMP = re.compile(r"^AND2x\d+_ASAP7_75t_")
 NET = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+")
 
@@ -164,6 +165,11 @@ def main():
     missing = netlist.scan_flops - on_chains
     print(f"scan flops of {args.top}: {len(netlist.scan_flops)}, on chains {len(on_chains & netlist.scan_flops)}, "
           f"spare flops apart {len(netlist.spare_flops)}")
+    # A spare flop with any pin off its set's tie net holds state of the logic that scan then cannot reach.
+    used = sorted(name for name in netlist.spare_flops
+                  if any(not TIE_NET.match(net) for net in netlist.instances[name][1].values()))
+    print(f"used spare flops of {args.top} off the chains, which scan misses: {len(used)}"
+          + (f" ({', '.join(used)})" if used else ""))
     if on_chains & netlist.spare_flops:
         print(f"FAIL  spare flops on a chain: {sorted(on_chains & netlist.spare_flops)[:5]}")
         ok = False

@@ -24,11 +24,13 @@ def arguments():
     parser.add_argument("check", choices=["timing", "clock", "boundary"])
     parser.add_argument("--root", type=Path, required=True)
     parser.add_argument("--build", type=Path, required=True)
-    parser.add_argument("--signoff", type=Path, required=True)
-    parser.add_argument("--flow", type=Path, required=True)
+    parser.add_argument("--core-runs", type=Path, required=True, help="the partition's default sign-off run folder")
+    parser.add_argument("--top-runs", type=Path, required=True, help="the top's default sign-off run folder")
+    parser.add_argument("--core-layout", type=Path, required=True, help="the partition's routed layout folder")
+    parser.add_argument("--top-layout", type=Path, required=True, help="the top's routed layout folder")
     parser.add_argument("--platform", type=Path, required=True)
-    parser.add_argument("--core-run", default="latest")
-    parser.add_argument("--top-run", default="latest")
+    parser.add_argument("--core-run", default="latest", help="latest, none, or a run folder beside --core-runs")
+    parser.add_argument("--top-run", default="latest", help="latest, none, or a run folder beside --top-runs")
     parser.add_argument("--instance", default="u_core")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
@@ -100,7 +102,7 @@ def own_slack(level, mode, corner, side):
     if value is not None:
         return value, level.origin
     if level.run is None:
-        report = level.flow / "layout" / "10_final.timing.rpt"
+        report = level.layout / "10_final.timing.rpt"
         if report.exists():
             for line in report.read_text().splitlines():
                 if line.startswith(f"worst slack {side} "):
@@ -301,18 +303,24 @@ def boundary(args, core, top):
 def main():
     args = arguments()
     args.build.mkdir(parents=True, exist_ok=True)
-    core = Level(CORE, args.root, args.signoff, args.flow, args.core_run)
-    top = Level(TOP, args.root, args.signoff, args.flow, args.top_run)
+    core = Level(CORE, args.root, args.core_runs, args.core_layout, args.core_run)
+    top = Level(TOP, args.root, args.top_runs, args.top_layout, args.top_run)
     corners = ["SS"] if args.check == "clock" else args.corners
     check = {"timing": timing, "clock": clock, "boundary": boundary}[args.check]
     missing = []
+    foreign = []
     for level in (core, top):
         print("\n".join(level.describe(corners)))
         for path in [level.netlist] + [level.spef(corner) for corner in corners]:
             if not path.exists():
                 missing.append(str(path))
-    if missing:
-        print(f"FLAT {args.check.upper()} FAIL: cannot run, missing {' '.join(missing)}")
+        if level.foreign():
+            foreign.append(level.foreign())
+    if missing or foreign:
+        for problem in foreign:
+            print(f"FLAT {args.check.upper()} FAIL: cannot run, {problem}")
+        if missing:
+            print(f"FLAT {args.check.upper()} FAIL: cannot run, missing {' '.join(missing)}")
         return 1
     problems, misses = check(args, core, top)
     for problem in problems:

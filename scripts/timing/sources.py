@@ -14,26 +14,36 @@ def load_report(run):
         return None
 
 
-# Runs of the level that ran every check, newest first: the sign-off's default folder and those named level.*.
-def whole_runs(signoff, level):
+# Runs of one configuration that ran every check, newest first: its default folder (signoff/pdec_eco) and the
+# folders named after it (signoff/pdec_eco.*), whose reports carry the configuration's name.
+def whole_runs(base):
+    base = Path(base)
     found = []
-    for run in [signoff / level, *signoff.glob(level + ".*")]:
+    for run in [base, *base.parent.glob(base.name + ".*")]:
         report = load_report(run)
-        if report and report.get("name") == level and report.get("not_run") == []:
+        if report and report.get("name") == base.name and report.get("not_run") == []:
             found.append(((run / "report.json").stat().st_mtime_ns, run))
     return [run for _, run in sorted(found, reverse=True)]
 
 
-def pick_run(signoff, level, choice):
+# The newest whole run, none, or the run folder of that name beside the default one.
+def pick_run(base, choice):
+    base = Path(base)
     if choice == "latest":
-        runs = whole_runs(signoff, level)
+        runs = whole_runs(base)
         return runs[0] if runs else None
     if choice == "none":
         return None
-    run = signoff / choice
+    run = base.parent / choice
     if not run.is_dir():
         raise SystemExit(f"sign-off run {run} does not exist")
     return run
+
+
+# Whether a run's report lists this routed DEF among its inputs, which are named from the project's root.
+def judged(report, root, layout):
+    wanted = (Path(layout) / "10_final.def").resolve()
+    return any(name.endswith(".def") and (Path(root) / name).resolve() == wanted for name in report.get("inputs", {}))
 
 
 def digest(path):
@@ -46,10 +56,12 @@ def digest(path):
 
 class Level:
 
-    def __init__(self, name, root, signoff, flow, choice):
+    # A level's routed layout folder, and its sign-off runs: the default folder and its choice among them.
+    def __init__(self, name, root, runs, layout, choice):
         self.name = name
         self.root = root
-        self.run = pick_run(signoff, name, choice)
+        self.layout = Path(layout)
+        self.run = pick_run(runs, choice)
         self.report = load_report(self.run) if self.run else None
         if self.run:
             self.netlist = self.run / "layout" / "final.v"
@@ -59,14 +71,19 @@ class Level:
             elif self.report.get("not_run"):
                 self.origin += " (partial run)"
         else:
-            self.netlist = flow / name / "layout" / "10_final.v"
+            self.netlist = self.layout / "10_final.v"
             self.origin = "flow fallback, no whole sign-off run"
-        self.flow = flow / name
 
     def spef(self, corner):
         if self.run:
             return self.run / "parasitics" / f"{corner}.spef"
-        return self.flow / "layout" / "10_final.spef"
+        return self.layout / "10_final.spef"
+
+    # A run whose report does not name this level's routed DEF judged another layout.
+    def foreign(self):
+        if self.report is None or judged(self.report, self.root, self.layout):
+            return None
+        return f"sign-off run {self.run} did not judge {self.layout / '10_final.def'}"
 
     def figure(self, key):
         if self.report is None:
@@ -89,7 +106,7 @@ class Level:
         return changed
 
     def describe(self, corners):
-        lines = [f"SOURCE {self.name}: {self.origin}", f"SOURCE {self.name} netlist {self.netlist}"]
+        lines = [f"SOURCE {self.name}: {self.origin}, layout {self.layout}", f"SOURCE {self.name} netlist {self.netlist}"]
         for corner in corners:
             lines.append(f"SOURCE {self.name} {corner} parasitics {self.spef(corner)}")
         for name in self.stale():

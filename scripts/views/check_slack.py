@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--facts", required=True, help="facts of scripts/views/timing.tcl at SS")
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", default="func")
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
+    parser.add_argument("--runs", required=True, help="the level's default sign-off run folder; runs named after it count too")
     parser.add_argument("--def", dest="layout", required=True, help="the routed DEF the views were written from")
     parser.add_argument("--flow-report", help="the flow's final timing report, quoted for comparison")
     parser.add_argument("--tolerance", type=float, default=3.0, help="ps")
@@ -55,13 +55,13 @@ def main():
     layout = Path(args.layout)
     wanted = digest(layout)
     run = None
-    for candidate in whole_runs(Path(args.signoff), args.level):
+    for candidate in whole_runs(args.runs):
         report = json.loads((candidate / "report.json").read_text())
         if any(name.endswith(".def") and sha == wanted for name, sha in report.get("inputs", {}).items()):
             run = (candidate, report)
             break
     if run is None:
-        faults.append(f"cannot run: no whole sign-off run of {args.level} under {args.signoff} judged {layout}")
+        faults.append(f"cannot run: no whole sign-off run {args.runs} or {Path(args.runs).name}.* judged {layout}")
     else:
         candidate, report = run
         lines.append(f"sign-off run {candidate.name} ({report.get('verdict')}) judged this layout")

@@ -22,6 +22,18 @@ def read_facts(path):
     return lines
 
 
+# The power sources of a sign-off configuration and of the files it includes, named from the project's root.
+def configured_sources(path, seen=()):
+    config = tomllib.loads(Path(path).read_text())
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        if name not in seen:
+            for net, points in configured_sources(name, (*seen, path)).items():
+                sources.setdefault(net, points)
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the read-back of a block's abstract and timing models together.")
     parser.add_argument("--lef-facts", required=True, help="the layout tool's read-back of the abstract")
@@ -86,8 +98,7 @@ def main():
             faults.append(f"supply pin {name} lies on {' '.join(layers)}, not on M8 and M9")
         lines.append(f"supply pin {name} ({pin['use'].lower()}): {len(pin['shapes'])} shapes on {' '.join(layers)}")
     if args.sources:
-        config = tomllib.loads(Path(args.sources).read_text())
-        sources = config.get("power", {}).get("sources", {})
+        sources = configured_sources(args.sources)
         if not sources:
             faults.append(f"{args.sources} names no power.sources")
         for net, points in sorted(sources.items()):
