@@ -8,7 +8,10 @@ and power plans, and the design's own hazards. Findings R1 to R15 come
 from the first review. S1 to S5 are the cases of a second review of the
 plan. A1 and A2 were found in the design after the reviews. L1 to L4 come
 from the review of the change from 64 to 32 lanes. H1 and H2 come from the
-hand-off review of release 1.0.
+hand-off review of release 1.0. E1 to E6 come from the review of the
+metal-only ECO after release 1.1 (release 1.2), in which the load queue
+frees its entry at the last beat. Their runs are of the patched RTL and of
+the ECO's top.
 Every fix is now part of the specification. A covering test or run
 that does not exist yet is marked "not yet written", and a check that
 exists but has not been run on the design yet is marked "not yet run".
@@ -315,3 +318,83 @@ runs/ as history.
        section Spare cells).
      - make check-spares-core and check-spares-top, steps of make signoff
        (pass in run 58), with a failing case
+   * - E1
+     - ``SLOT_LOADED`` decided from the next command after the early pop
+     - Slot 1 held, K (new, slot 0) active, the retransmission R for slot 1
+       queued and cancelled by ``RELEASE``, a START for slot 0 pending.
+       K's last beat pops K and R is refused in the next cycle. K's last
+       row then finds the refused R at the head, so slot 0 is never marked
+       loaded, the START never launches and the block hangs until
+       ``rst_dec_n`` (case A). Mirror case: K's last row is written in the
+       first cycle in which R is at the head, before its refusal, and held
+       slot 1 is marked loaded with nothing written (case B).
+     - serious
+     - The loader holds the slot and a kept-rows flag from the start of each
+       stream until its last row. ``SLOT_LOADED`` is set from them at the
+       last row, and the queue's granted and dropping flags clear at the
+       pop (*pdec interface*, section Load command and LLR stream).
+     - tb/pdec_tb.sv runs of the patched testbench: +test=eco_queue (cases
+       A and B, a third LOAD after a last beat and in the cycle of the pop,
+       START during the rows) and +test=eco_reset_power (``rst_dec_n``,
+       ``RELEASE`` and a sleep with rows pending); make model
+       (model/murphi/pdec_messages.m)
+   * - E2
+     - The project's spare and scan checks fail on any used spare
+     - The spare check wants every spare input on its set's tie net and
+       every output open, and both scan checks hold every ``spare_*`` flop
+       off the chains, so any used set fails ``make signoff``. Renaming a
+       used spare would count as one cell removed and one added.
+     - serious
+     - Used spare flops stay off the chains, and the specification counts
+       the flops that scan then misses. eco/spares.tsv lists the used
+       cells. The spare check of the ECO's top holds those to their new
+       nets and every other set to its tie net, and computes reach over the
+       unused sets only.
+     - make check-spares-top on the ECO's top with eco/spares.tsv, and its
+       failing case
+   * - E3
+     - The new pop is timed from the ``llr_*`` ports through spares and long
+       wire
+     - Popping on the last beat's handshake itself times a path from
+       ``llr_valid`` and ``llr_last`` (460 ps input delay in a 1,017 ps
+       period) through x1 spare gates and about 40 um of wire into the
+       queue. ``llr_valid`` to the loader's beat count is already the top's
+       worst path at the typical corner. No miss was shown at SS.
+     - serious (risk)
+     - The queue pops one cycle after the last beat, from a registered
+       last-beat flag, so no new path starts at a port.
+     - sign-off timing of the ECO's top; port budget of ``llr_*`` (make
+       check-budgets-routed)
+   * - E4
+     - A held slot taken at the last beat would misaddress the stream's rows
+     - Rows are written during the stream. With back-to-back codewords into
+       alternate slots, a held slot loaded only at the last beat still
+       names the first codeword's slot while the second codeword streams,
+       so the second codeword's first rows overwrite the first.
+     - minor
+     - The held slot follows the active command while the loader is idle
+       and is taken as the stream starts. Every row of the codeword is
+       addressed from it.
+     - tb/pdec_tb.sv run +test=eco_queue of the patched testbench
+       (back-to-back codewords into alternate slots, N = 64, early
+       ``llr_last``)
+   * - E5
+     - ``SLOT_BUSY`` without ``SLOT_LOADED`` does not show the end of the row
+       writes
+     - After the early pop ``LOAD_ACTIVE`` can fall, and ``SLOT_BUSY`` stays
+       set, while the slot's last rows still wait for the core's reads.
+       Firmware that takes either as a complete codeword misreads the
+       status.
+     - minor
+     - *pdec interface* says that only ``SLOT_LOADED`` shows a complete
+       codeword, and gives what ``LOAD_ACTIVE`` and ``SLOT_BUSY`` cover.
+     - the specification's status table (*pdec interface*, ``STATUS``)
+   * - E6
+     - The loader's nets run past the top's most crowded routing area
+     - The tightest global-routing area of the top, at channel macro A's pin
+       edge (about 37, 89 um, 99% of capacity), lies on the loader's nets,
+       so the rerouted nets can overflow there.
+     - minor
+     - The ECO script reroutes only the touched nets, incrementally, with
+       that area in view.
+     - sign-off timing and routing of the ECO's top

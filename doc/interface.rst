@@ -224,8 +224,9 @@ any time and does the following.
    * - ``rst_dec_n`` alone
      - The running decode is dropped, the core is isolated, reset and its clock stopped (power state
        ASLEEP), and it wakes again by itself if ``pwr_sleep_req`` is low. The loader drops its load
-       commands and any partial codeword. Slot bookkeeping is cleared: no slot is loaded or held. Both
-       halves of the decoded-bit buffer are freed and frames not yet sent are lost. ``llr_ready`` and
+       commands, any partial codeword and any rows not yet written into the channel memory. Slot
+       bookkeeping is cleared: no slot is loaded or held. Both halves of the decoded-bit buffer are
+       freed and frames not yet sent are lost. ``llr_ready`` and
        ``dec_valid`` are low from edge 4 after the pin falls to edge 12 after it rises, and a ``dec_*``
        beat on offer is withdrawn. A command that is in the hclk-to-clk_dec channel when the reset
        arrives is dropped (a window write may or may not have been written).
@@ -372,13 +373,16 @@ misaligned address get an ERROR response.
      - the held slot (valid with ``HELD``)
    * - 9:8
      - ``SLOT_LOADED``
-     - bit t: a complete codeword is in slot t and has not been decoded yet
+     - bit t: every row of a codeword is in slot t and its decode has not been launched; the only bit
+       that says a codeword is complete
    * - 11:10
      - ``SLOT_BUSY``
-     - bit t: slot t is being loaded, holds a loaded codeword, or is being decoded
+     - bit t: slot t is accepted for a codeword (waiting for or taking its stream, or with rows still
+       being written), holds a loaded codeword, or is being decoded
    * - 12
      - ``LOAD_ACTIVE``
-     - the loader holds a load command (waiting for its slot, taking the stream or dropping the codeword of a refused command)
+     - the queue holds a load command whose last beat has not been taken (waiting for its slot or for
+       the rows before it, taking the stream, or dropping the codeword of a refused command)
    * - 13
      - ``LOAD_QUEUED``
      - a second load command waits behind the active one
@@ -622,8 +626,10 @@ the next command. The LLR source must therefore send every codeword that
 firmware has announced.
 
 The loader keeps a queue of two load commands in clk_dec: the active one and
-one waiting. A command becomes active when the codeword of the previous one
-has been written into the channel memory or dropped. The loader then checks it in every cycle until it
+one waiting. The active command leaves the queue one cycle after the loader
+has taken its codeword's last beat (beat N/8 - 1, or an earlier beat with
+``llr_last``), whether the codeword is kept or dropped, and the waiting one
+becomes active. The loader checks the active command in every cycle until it
 is accepted or refused:
 
 - a plain or new command whose slot is held is refused;
@@ -632,10 +638,11 @@ is accepted or refused:
 - a command whose slot holds a loaded codeword that has not been launched
   (``SLOT_LOADED``) is refused unless the pending START names that slot;
 - a command whose slot is busy otherwise waits with ``llr_ready`` low. The
-  slot is then being decoded, or it holds a loaded codeword that the pending
-  START will launch;
+  slot is then being loaded (its rows are still being written), being
+  decoded, or it holds a loaded codeword that the pending START will launch;
 - otherwise the command is accepted. The slot becomes busy and ``llr_ready``
-  rises.
+  rises once the rows of the codeword before it have been written (see
+  below).
 
 We refuse a load into a loaded slot with no START for it, because waiting
 could hang the block. The START that firmware writes next may be for a
@@ -646,27 +653,64 @@ AHB order, so that START is pending or already launched when the load is
 checked.
 
 A refused command sets ``IRQ_STATUS.LOAD_ERR`` in the cycle it is refused
-and stays active for its own codeword. ``llr_ready`` rises, and the loader
-takes the codeword's N/8 beats at up to one a cycle and drops them. Nothing
-is written into the channel memory and no slot changes state. The rules on
-``llr_last`` below apply to a dropped codeword as well. Once its last beat
-has been taken the next command becomes active.
+and stays active for its own codeword. ``llr_ready`` rises once the rows of
+the codeword before it have been written, and the loader takes the
+codeword's N/8 beats at up to one a cycle and drops them. Nothing is written
+into the channel memory, no slot changes state and ``SLOT_LOADED`` is never
+set for it. The rules on ``llr_last`` below apply to a dropped codeword as
+well. One cycle after its last beat has been taken the next command becomes
+active.
 
-A load command that arrives while two are queued is refused with
+The loader packs the beats into rows of 32 LLRs and writes a row into the
+channel memory only in a cycle in which the core does not read it. It
+buffers two rows, so while a decode reads the channel memory the last row
+of a codeword can follow its last beat by tens of cycles. The loader holds
+the slot of the codeword that it takes, and a flag that says whether the
+rows are kept (the command was accepted) or not, from the start of the
+stream until the last row has been written. Every row is addressed from that
+slot, so the queue can move on while rows wait:
+
+- ``SLOT_LOADED`` is set for the held slot once the last row has been
+  written, and only for a kept codeword. It is the only status bit that
+  says a codeword is complete in the channel memory.
+- The next active command is checked while those rows wait and can be
+  accepted or refused before they have been written. The loader takes no
+  beat of its codeword until they have: ``llr_ready`` stays low from the last
+  beat until the last row has been written. At most one codeword's rows are
+  in flight.
+- A command for the slot whose rows are still being written waits. Once the
+  last row has been written it is checked as for any loaded slot, so it is
+  refused unless the pending START names that slot.
+- A decode is launched only on ``SLOT_LOADED`` (see Decode start and launch),
+  so it never starts on a slot whose rows are still waiting.
+
+Firmware cannot see the end of the row writes. ``LOAD_ACTIVE`` can fall
+before the last row has been written, and ``SLOT_BUSY`` without
+``SLOT_LOADED`` covers a slot that is accepted and waiting for or taking its
+stream, one whose rows are being written, and one being decoded.
+
+A load command that reaches the loader while two are queued is refused with
 ``LOAD_ERR`` and is not queued. With no queue entry its codeword cannot be
-dropped, so the next command written takes it. A command leaves the queue
-when the last row of its codeword has been written into the channel memory,
-not when its last beat is taken: the loader's rows wait while the core reads
-the channel, so the last row can follow the last beat by tens of cycles.
-Firmware must therefore keep at most two load commands whose codewords have
-not been fully written, and sees this in ``LOAD_ACTIVE`` and
-``LOAD_QUEUED``; a third command written as soon as the previous codeword's
-last beat has been sent can be refused.
+dropped, so the next command written takes it. A command written on AHB
+after the active command's last beat has been taken needs more than one
+``clk_dec`` cycle to cross to clk_dec, so it reaches the loader after the
+active command has left, and it always finds an entry while at most one
+other command is queued. A command that reaches the loader in the cycle in
+which the active command leaves is queued as well. Firmware therefore keeps
+at most two load commands whose last beats have not been sent, and may write
+the next one as soon as a last beat has been sent. ``LOAD_ACTIVE`` and
+``LOAD_QUEUED`` show the queue.
+
+Release 1.1 took the active command out of the queue only when the last row
+of its codeword had been written. A third command written between the last
+beat and the last row was refused and not queued, and the codeword that
+followed on the stream went to the next command written. Firmware could not
+see that window.
 
 Beats are taken on each ``clk_dec`` edge with ``llr_valid`` and ``llr_ready``
 both high. ``llr_ready`` may be high without ``llr_valid`` and may fall at
-any time (the loader buffers two rows of 32 LLRs, and a row waits while the
-core reads the channel memory). The loader turns an LLR of -128 into -127.
+any time (the row buffer is full, or the rows of the previous codeword are
+still being written). The loader turns an LLR of -128 into -127.
 
 The codeword ends with beat N/8 - 1, whether ``llr_last`` is high on it or
 not. If ``llr_last`` is missing there, ``STREAM_ERR`` is set. If
@@ -674,6 +718,35 @@ not. If ``llr_last`` is missing there, ``STREAM_ERR`` is set. If
 set, and the positions not received hold undefined values. Either way the
 slot counts as loaded once the last row has reached the memory, and the next
 beat belongs to the next codeword.
+
+A ``rst_dec_n`` while rows wait drops them. Rows already written stay in the
+channel memory, the others are never written, and no slot is marked loaded.
+The loader is idle after the reset, and the rows of the first codeword after
+it go to the slot of that codeword's own load command, whichever slot the
+dropped rows had. The held slot and kept flag have no reset: while the
+loader is idle they follow the active command, and they are taken when a
+stream starts. In a four-state simulation they are unknown from power-up
+until the first load command, and no port or status bit depends on them
+until then.
+
+A ``RELEASE`` while the rows of an accepted retransmission wait acts as
+during its stream: the hold ends, the rows are written, ``SLOT_LOADED`` is
+set and the slot is freed when its decode finishes. A sleep request while
+rows wait goes ahead. The clamped core does not read the channel memory, so
+the rows are written while the core is asleep and ``SLOT_LOADED`` is set
+then.
+
+The load protocol is model-checked at message level (*Protocol models*). The
+model takes these properties of the design as given:
+
+- the last beat and the queue's pop count as one step, because a command
+  written after a last beat reaches the loader after the pop;
+- a dropped codeword has no rows, so the loader is done with it in the cycle
+  in which its command leaves the queue;
+- rows may wait for any number of cycles, so every other request may come
+  before or after the last row;
+- the held slot and kept flag are taken as the stream starts and are never
+  used while the loader is idle.
 
 Decode start and launch
 -----------------------
@@ -691,7 +764,8 @@ cycle in which all of these hold:
 
 - the power state is AWAKE and no sleep request is pending;
 - no decode is running (the previous frame is complete in the buffer);
-- the configured slot holds a loaded codeword (``SLOT_LOADED``);
+- the configured slot holds a loaded codeword (``SLOT_LOADED``, set once its
+  last row has been written);
 - the next half of the decoded-bit buffer is free.
 
 A START for a slot with no loaded codeword waits until a codeword has been
@@ -757,14 +831,16 @@ The hold ends when:
 
 - a decode with ``HARQ`` = 1 of the held slot finishes, whatever its result;
 - firmware writes ``RELEASE``. If the retransmission of the held slot is
-  being loaded, is loaded, or is being decoded, that work goes on and the
-  slot is freed when its decode finishes.
+  being loaded (accepted, streaming or with rows still being written), is
+  loaded, or is being decoded, that work goes on and the slot is freed when
+  its decode finishes.
 
 ``RELEASE`` also refuses every retransmission command that is queued and
 not yet accepted, including one that becomes active in the cycle in which
-``RELEASE`` takes effect. Such a command is refused when it becomes active,
-with ``LOAD_ERR``, and its codeword is dropped, so it can never join a
-codeword held later in the same slot. A ``RELEASE`` with no slot held
+``RELEASE`` takes effect and one that is active while the rows of the
+codeword before it are still being written. Such a command is refused with
+``LOAD_ERR`` when it is active, and its codeword is dropped, so it can never
+join a codeword held later in the same slot. A ``RELEASE`` with no slot held
 changes nothing, because every retransmission command queued at that point is
 already marked as refused.
 
@@ -804,7 +880,8 @@ Sleep, from AWAKE with the request seen high:
 1. STATUS.POWER = SLEEPING. No new decode is launched; a START arriving now
    is refused.
 2. The sequencer waits until the core has finished its decode, if one is
-   running. It does not wait for the output stream or the loader.
+   running. It does not wait for the output stream or the loader, whose rows
+   are written while the core is asleep.
 3. The clamps on every core output are set (outputs read 0).
 4. The core reset is asserted, next cycle.
 5. The core clock is stopped 2 cycles later.
@@ -871,6 +948,8 @@ Conflicts
    * - loader write and core read on a channel macro in one cycle
      - the core read wins; the loader's row waits in its two-row buffer and ``llr_ready`` falls when
        the buffer is full. A slot is never loaded and decoded at once, so the data never mix.
+   * - last beat of a codeword and the next codeword's first beat
+     - the next beat waits: ``llr_ready`` stays low until the last row of the codeword has been written
    * - AHB window access and sequencer read on the schedule or bit-type memory
      - cannot meet: the window access gets ERROR while a decode is pending or running
    * - ``DEC_CFG`` write after START
@@ -881,8 +960,8 @@ Conflicts
      - refused, ``START_ERR``
    * - START while one is pending
      - refused, ``START_ERR``
-   * - START for a slot not yet loaded
-     - pending until the slot is loaded
+   * - START for a slot not yet loaded (streaming, or with rows still being written)
+     - pending until ``SLOT_LOADED`` is set at the last row
    * - START with no free buffer half (output stalled)
      - pending until a half is freed by its last beat
    * - sleep request during a decode
@@ -893,6 +972,9 @@ Conflicts
      - the sleep goes ahead; the frames leave when ``dec_ready`` allows, asleep or not
    * - sleep request while LLRs stream in
      - the sleep goes ahead; the loader keeps taking the codeword
+   * - sleep request while rows are being written
+     - the sleep goes ahead; the rows are written while the core is asleep, ``SLOT_LOADED`` is set, and a
+       pending START for the slot is launched after the wake
    * - sleep request with a slot held
      - the sleep goes ahead; the hold and the slot's LLRs are kept
    * - sleep request during a wake
@@ -914,12 +996,30 @@ Conflicts
      - refused, ``LOAD_ERR``; its codeword is taken and dropped
    * - load command for a slot being decoded, or loaded with its START pending
      - waits until the slot is freed, ``llr_ready`` low
+   * - load command for the slot whose rows are being written
+     - waits; at the last row it is refused, ``LOAD_ERR``, unless the pending START names the slot, and
+       then it waits until the slot is freed
+   * - load command for the other slot while rows are being written
+     - checked at once: accepted (``SLOT_BUSY``) or refused (``LOAD_ERR``); its beats are taken only after
+       the last row
+   * - last row of one codeword and the first check of the next command in one cycle
+     - independent: ``SLOT_LOADED`` is set for the slot of the rows, and the next command is accepted,
+       waits or is refused by its own slot; a refused command never sets ``SLOT_LOADED``
    * - third load command while two are queued
      - refused, ``LOAD_ERR``; not queued, so its codeword goes to the next command written
-   * - ``RELEASE`` during the retransmission's load or decode
-     - the hold ends; the load and decode finish and then free the slot
+   * - third load command and the active command's last beat
+     - with two commands queued, a third that reaches the loader no later than the cycle of the last
+       beat is refused as above, and one that reaches it in the next cycle, when the active command
+       leaves, or later is queued. A command written after the last beat has been taken is always
+       queued; for one written earlier the order is free
+   * - ``RELEASE`` during the retransmission's stream, row writes or decode
+     - the hold ends; the rows are written, ``SLOT_LOADED`` is set, and the slot is freed when its decode
+       finishes
    * - ``RELEASE`` with the retransmission command queued and not yet accepted
      - the hold ends; the command is refused, ``LOAD_ERR``, and its codeword is dropped
+   * - ``RELEASE`` with the retransmission command active behind rows still being written
+     - the command is refused and its codeword dropped; the rows ahead of it are written and their slot
+       gets ``SLOT_LOADED``, so a START pending for that slot is launched
    * - event and W1C clear of the same ``IRQ_STATUS`` bit in one cycle
      - the bit stays set
    * - ``hresetn`` during a command or window write
@@ -929,6 +1029,11 @@ Conflicts
      - the read completes in clk_dec and its data is discarded
    * - ``rst_dec_n`` during a command
      - the command is dropped
+   * - ``rst_dec_n`` while rows are being written
+     - rows not yet written are dropped and no slot is marked loaded; the loader is idle, and the next
+       codeword goes to the slot of its own load command
+   * - ``hresetn`` while rows are being written
+     - no effect on the loader; the rows are written and ``SLOT_LOADED`` is set
    * - ``rst_dec_n`` during a wake
      - the wake starts again after the reset; ``pwr_sleep_ack`` stays high until that wake ends
    * - ``hresetn`` during a wake
@@ -963,7 +1068,7 @@ Plain decode:
 
 For back-to-back codewords firmware alternates the slots and writes the next
 ``LOAD`` and ``START`` while the current decode runs. It keeps at most two load
-commands whose codewords have not been fully sent, and writes the ``START``
+commands whose last beats have not been sent, and writes the ``START``
 of a codeword before the next ``LOAD`` for the same slot. A refused load
 still takes its codeword, so the stream stays aligned. To decode that
 codeword, firmware writes a correct ``LOAD`` and the source sends the

@@ -303,8 +303,9 @@ Rules the memories impose
 - Core reads win. The loader (writes) and the core (root reads) share the
   channel macros. A loader row is written only in a cycle without a core
   read, so the core never waits. The loader buffers two rows of 32 LLRs
-  and drops ``llr_ready`` when both are full. A slot is never loaded and
-  decoded at once, so the data never mix.
+  and drops ``llr_ready`` when both are full, and after a last beat until
+  that codeword's rows are written. A slot is never loaded and decoded at
+  once, so the data never mix.
 - One held slot. At most one channel slot is held for a retransmission,
   and the other keeps serving new codewords. A first transmission that
   fails while a slot is already held is reported and its slot freed, so
@@ -315,6 +316,14 @@ Rules the memories impose
   command for the codeword at hand, so a codeword that streams in during
   another decode is never placed by that decode's configuration (case S3).
   The kinds and their slot positions are in *pdec interface*.
+- Queue of two load commands. The active command leaves the queue one
+  cycle after its last beat, so a command written after that beat always
+  finds an entry. The loader holds the slot and a kept flag of the
+  codeword that it takes from the start of the stream until the last row,
+  addresses the rows from them and marks the slot loaded from them at the
+  last row (release 1.2, findings E1 and E4). Release 1.1 kept the
+  command in the queue until its last row, so a third command written
+  after a last beat could be refused.
 - The schedule and bit-type memories are written over AHB only while no
   decode is pending or running. An access during a decode gets an ERROR
   response. Each HARQ event therefore reloads both (up to 512 words). A
@@ -622,10 +631,19 @@ unit tests ``load_refused_drain``, ``load_unstarted_slot``,
 ``release_queued_retx`` and ``retx_second`` fail on a controller without
 P1 to P4 and pass on this one.
 
-The models also show that a slot may count as loaded at its last beat and
-a buffer half may be freed when its last word is read. We keep the stricter
-rules (last row in the macro, last beat taken), since they do not rest on
-the pipeline's timing.
+Release 1.2 frees the load queue's entry at the last beat. The messages
+model forces two of its rules. With the entry freed at the last row, as in
+release 1.1, a third load command written after a last beat meets a full
+queue. With the loaded mark taken from the queue head instead of the
+loader's held slot and kept flag, the last row marks the next command's
+slot loaded with nothing written, and the slot that was written is never
+marked.
+
+Release 1.1's models also passed with a slot counted as loaded at its last
+beat and with a buffer half freed when its last word is read. We keep the
+stricter rules (last row in the macro, last beat taken), since they do not
+rest on the pipeline's timing. The pipeline model still has release 1.1's
+queue, which leaves at the last row.
 
 IR drop
 -------
@@ -927,7 +945,31 @@ The cell counts leave out the tie cells, one a set. The share is of each
 level's routed cells without taps, fill and macros (47,727 in the
 partition, 19,744 at the top, as sign-off counts them in run 58). The pitch is the setting (18 and 24 um)
 fitted to the core in whole squares. The layout pictures highlight the
-spare cells in orange.
+spare cells in orange, and the used ones in green.
+
+Release 1.2 uses 11 cells of three sets at the top (22, 25 and 26, all in
+the band north-west of the partition, next to the loader), listed with their
+roles in ``eco/spares.tsv``. The partition's sets are untouched. The top
+keeps 220 spare cells: 30 whole sets and the unused gates of the three
+(set 22 keeps its NOR2, AOI22, OAI22 and AO22, set 25 its NOR2, OAI22 and
+AO22, set 26 its inverter, NAND2 and AO22). The sets stand where they stood,
+so every row point is still within 18.4 um of a set. Over the 30 whole sets
+the farthest row point lies at (23.4, 167.8) um, 58.9 um from set 27, so a
+later change in the north-west corner that needs a register would route
+farther than the 20 um reach. The spare check of the ECO's top
+(``check-spares-top`` with ``--used eco/spares.tsv``) holds each listed
+cell to the logic (every input off the tie net and driven, every output
+loaded, the flop's scan pins tied), every other cell to its tie net with
+its output open, and the sets' reach over all sets; it reports the whole
+sets' reach as a figure, since no bar can hold it once sets are used. It
+fails on the cases of ``make check-spares-case``, which leave a listed
+cell tied and rewire an unlisted one.
+
+The used spare flops keep their scan pins on the tie net, so they stay off
+the chains like every ``spare_*`` flop, and scan misses them: the three
+registers of the release 1.2 change (``load_last``, ``rows_slot`` and
+``rows_kept``) and the few gates that only they observe. The scan check of
+the top counts them (3 used spare flops off the chains).
 
 Test
 ----

@@ -7,11 +7,13 @@ const
   SEQ_COUNT: 2;             -- decode numbers, two frames in the buffer at most
   LOAD_COUNT: 2;            -- codeword numbers, tie each codeword on the stream to its command
   HOLD_COUNT: 2;            -- ghost hold numbers, tie a retransmission to the hold firmware means
-  SOURCE_DEPTH: 2;          -- codewords announced by firmware and not yet streamed
+  SOURCE_DEPTH: 2;          -- codewords announced by firmware whose last beat has not been taken
   PLAIN_LOADS: false;       -- plain codewords act as new ones that are never held
 
   -- Rules the specification states. Each can be turned off to replay its counterexample.
   REFUSED_FRAME_DRAIN: true;   -- a refused load command still takes its codeword and drops it
+  POP_AT_LAST_BEAT: true;      -- the active command leaves the queue at its last beat, not at its last row
+  LOADED_FROM_ROWS: true;      -- SLOT_LOADED comes from the loader's held slot and kept bit, not the queue head
   LOAD_NEEDS_START: true;      -- a load into a loaded slot is refused unless a START for that slot is pending
   SYNC_NO_RESET: true;         -- handshake synchronisers and capture flops have no reset
   ACK_CLEARS_AFTER_WAKE: true; -- the acknowledge falls only when the clamps have opened
@@ -49,6 +51,7 @@ type
     held: boolean;          -- also true while the retransmission of the hold is loaded or decoded
     kind: Kind;
     hold: HoldNumber;       -- ghost: which hold, while held
+    written: boolean;       -- ghost: every row of the codeword to decode is in the channel memory
   end;
 
   Half: record
@@ -58,7 +61,7 @@ type
 
 var
   -- HCLK SIDE
-  host_busy: boolean;          -- STATUS.BUSY from the last status copy
+  host_busy: boolean;          -- STATUS.BUSY from the last status copy, undefined while stale
   host_stale: boolean;         -- STATUS.STALE, forces BUSY to read 1
   host_held_valid: boolean;    -- STATUS.HELD from the last status copy
   host_held_slot: SlotIndex;
@@ -71,12 +74,13 @@ var
 
   -- LOADER
   slot: array [SlotIndex] of Slot;
-  queue: array [0..QUEUE_DEPTH-1] of Command;
+  queue: array [0..QUEUE_DEPTH-1] of Command;   -- entry 0 is the active command
   queue_count: 0..QUEUE_DEPTH;
-  loading: boolean;            -- the active command has its slot and takes the stream
-  loading_discard: boolean;
-  loading_slot: SlotIndex;
-  loading_load: LoadNumber;
+  granted: boolean;            -- the active command is accepted or refused and may take the stream
+  dropping: boolean;           -- it is refused, so its codeword is dropped
+  rows: boolean;               -- the last codeword's rows wait for the channel memory
+  rows_slot: SlotIndex;        -- held slot of those rows
+  rows_kept: boolean;          -- the rows are written, not dropped
 
   -- DECODER AND OUTPUT BUFFER
   start_pending: boolean;
@@ -102,12 +106,9 @@ var
   -- MODEM
   request: boolean;
   ack_pin: boolean;
-  rail: boolean;
   source: array [0..SOURCE_DEPTH-1] of LoadNumber;
   source_count: 0..SOURCE_DEPTH;
-  load_counter: LoadNumber;
   sink_expect: SeqNumber;
-  hold_counter: HoldNumber;        -- ghost
   quiet: boolean;                  -- ghost: firmware and modem stop asking, so the block must settle
 
 -- HELPERS
@@ -123,6 +124,7 @@ begin
   slot[s].held := false;
   undefine slot[s].kind;
   undefine slot[s].hold;
+  slot[s].written := false;
 end;
 
 procedure copy_command(var target: Command; source_command: Command);
@@ -146,6 +148,8 @@ begin
     endif;
   endfor;
   queue_count := queue_count - 1;
+  granted := false;
+  dropping := false;
 end;
 
 procedure source_pop();
@@ -169,23 +173,67 @@ begin
       else
         -- the retransmission goes on and frees the slot when its decode ends
         slot[s].held := false;
+        undefine slot[s].hold;
       endif;
     endif;
   endfor;
+  -- every retransmission command that has not yet been accepted
   if RELEASE_CANCELS_QUEUED then
     for i: 0..QUEUE_DEPTH-1 do
-      if i < queue_count & !loading & i = 0 & queue[i].kind = RETX then
-        queue[i].cancelled := true;
-      elsif i < queue_count & i > 0 & queue[i].kind = RETX then
+      if i < queue_count & (i > 0 | !granted) & queue[i].kind = RETX then
         queue[i].cancelled := true;
       endif;
     endfor;
   endif;
 end;
 
+-- Ghost numbers only need to tell apart the codewords and holds still referred to. A new codeword takes the
+-- number after the last one announced, or 0 when none is, and a new hold the lowest number nothing refers
+-- to. A plain counter would split every state by a value that nothing reads.
+function next_load(): LoadNumber;
+begin
+  if source_count = 0 then
+    return 0;
+  endif;
+  return (source[source_count-1] + 1) % LOAD_COUNT;
+end;
+
+function hold_wanted(h: HoldNumber): boolean;
+begin
+  return (channel_valid & channel.command = LOAD & channel.kind = RETX & channel.target = h)
+         | (exists i: 0..QUEUE_DEPTH-1 do
+              i < queue_count & queue[i].kind = RETX & queue[i].target = h endexists);
+end;
+
+function next_hold(): HoldNumber;
+begin
+  for h: HoldNumber do
+    if !hold_wanted(h) & !(host_held_valid & host_held_hold = h) then
+      return h;
+    endif;
+  endfor;
+  for h: HoldNumber do
+    if !hold_wanted(h) then
+      return h;
+    endif;
+  endfor;
+  return 0;
+end;
+
+-- The design reloads the held slot from the queue head while the loader is idle, so here it is undefined.
+procedure clear_rows();
+begin
+  rows := false;
+  undefine rows_slot;
+  undefine rows_kept;
+end;
+
 procedure put_command(command: CommandType);
 begin
-  if STALE_AFTER_COMMAND then host_stale := true; endif;
+  if STALE_AFTER_COMMAND then
+    host_stale := true;
+    undefine host_busy;
+  endif;
   channel_valid := true;
   undefine channel;
   channel.command := command;
@@ -205,6 +253,7 @@ procedure reset_hclk();
 begin
   -- the accepted command stays in the channel, the status copy becomes stale
   host_stale := true;
+  undefine host_busy;
   host_held_valid := false;
   undefine host_held_slot;
   undefine host_held_hold;
@@ -219,10 +268,9 @@ begin
   for s: SlotIndex do free_slot(s); endfor;
   undefine queue;
   queue_count := 0;
-  loading := false;
-  undefine loading_discard;
-  undefine loading_slot;
-  undefine loading_load;
+  granted := false;
+  dropping := false;
+  clear_rows();
   start_pending := false;
   undefine start_slot;
   decoding := false;
@@ -278,10 +326,9 @@ startstate "reset"
   for s: SlotIndex do free_slot(s); endfor;
   undefine queue;
   queue_count := 0;
-  loading := false;
-  undefine loading_discard;
-  undefine loading_slot;
-  undefine loading_load;
+  granted := false;
+  dropping := false;
+  clear_rows();
   start_pending := false;
   undefine start_slot;
   decoding := false;
@@ -303,12 +350,9 @@ startstate "reset"
   reset_ack_low := false;
   request := false;
   ack_pin := false;
-  rail := true;
   undefine source;
   source_count := 0;
-  load_counter := 0;
   sink_expect := 0;
-  hold_counter := 0;
   quiet := false;
 endstartstate;
 
@@ -327,13 +371,12 @@ ruleset kind: Kind; target_slot: SlotIndex do
     put_command(LOAD);
     channel.kind := kind;
     channel.slot := target_slot;
-    channel.load := load_counter;
+    channel.load := next_load();
     if kind = RETX then
       channel.target := host_held_hold;
       channel.cancelled := false;
       host_retx_sent := true;
     endif;
-    load_counter := (load_counter + 1) % LOAD_COUNT;
     source[source_count] := channel.load;
     source_count := source_count + 1;
   end;
@@ -360,7 +403,7 @@ end;
 
 -- A window access while BUSY reads 1 gets ERROR and changes nothing.
 rule "firmware writes a window word"
-  !channel_valid & !host_busy & !host_stale & !quiet
+  !channel_valid & !host_stale & !host_busy & !quiet
 ==>
 begin
   put_command(WRITE);
@@ -442,52 +485,90 @@ begin
          & !(start_pending & start_slot = target);
 end;
 
--- A command for a busy slot waits here, with llr_ready low.
-rule "loader activates the next command"
-  !loading & queue_count > 0
+-- The active command is checked whether or not rows of the codeword before it are in flight.
+-- A command for a busy slot waits here.
+rule "loader checks the active command"
+  queue_count > 0 & !granted
   & (load_refused(queue[0])
      | slot[queue[0].slot].state = FREE | slot[queue[0].slot].state = HELD)
 ==>
 var
-  command: Command;
   target: SlotIndex;
 begin
-  copy_command(command, queue[0]);
-  target := command.slot;
-  queue_pop();
-  if load_refused(command) then
+  target := queue[0].slot;
+  if load_refused(queue[0]) then
     if REFUSED_FRAME_DRAIN then
-      loading := true;
-      loading_discard := true;
-      loading_load := command.load;
+      granted := true;
+      dropping := true;
+    else
+      queue_pop();
     endif;
   else
-    if command.kind = RETX & slot[target].hold != command.target then
+    if queue[0].kind = RETX & slot[target].hold != queue[0].target then
       error "retransmission combined with another codeword";
     endif;
     slot[target].state := LOADING;
-    slot[target].kind := command.kind;
-    loading := true;
-    loading_discard := false;
-    loading_slot := target;
-    loading_load := command.load;
+    slot[target].kind := queue[0].kind;
+    slot[target].written := false;
+    granted := true;
+    dropping := false;
   endif;
 end;
 
-rule "modem streams a codeword"
-  loading & source_count > 0
+-- The loader is done with a codeword when its last row has been written, or at its last beat if it is
+-- dropped, which has no rows.
+procedure finish_codeword();
+var
+  target: SlotIndex;
+  kept: boolean;
+begin
+  if rows_kept then
+    if slot[rows_slot].state != LOADING then error "row written into a slot not being loaded"; endif;
+    slot[rows_slot].written := true;
+  endif;
+  if LOADED_FROM_ROWS | queue_count = 0 then
+    target := rows_slot;
+    kept := rows_kept;
+  else
+    target := queue[0].slot;
+    kept := !dropping;
+  endif;
+  if kept then
+    slot[target].state := PENDING;
+  endif;
+  clear_rows();
+end;
+
+-- Every beat up to the last is one message. The loader takes none while rows of the codeword before are in
+-- flight, and it loads its held slot and kept bit as the stream starts.
+rule "modem streams a codeword to its last beat"
+  queue_count > 0 & granted & !rows & source_count > 0
 ==>
 begin
-  if source[0] != loading_load then error "codeword placed by another codeword's load command"; endif;
-  if !loading_discard then
-    if slot[loading_slot].state != LOADING then error "codeword written into a slot not being loaded"; endif;
-    slot[loading_slot].state := PENDING;
+  if source[0] != queue[0].load then error "codeword placed by another codeword's load command"; endif;
+  if !dropping & slot[queue[0].slot].state != LOADING then
+    error "codeword written into a slot not being loaded";
   endif;
   source_pop();
-  loading := false;
-  undefine loading_discard;
-  undefine loading_slot;
-  undefine loading_load;
+  rows := true;
+  rows_slot := queue[0].slot;
+  rows_kept := !dropping;
+  if !rows_kept then
+    finish_codeword();
+    queue_pop();
+  elsif POP_AT_LAST_BEAT then
+    queue_pop();
+  endif;
+end;
+
+rule "loader writes the last row"
+  rows
+==>
+begin
+  finish_codeword();
+  if !POP_AT_LAST_BEAT then
+    queue_pop();
+  endif;
 end;
 
 -- DECODER ON CLK_DEC
@@ -500,6 +581,7 @@ begin
   if !core_clock | core_reset | clamp then error "decode launched on a core that is not awake"; endif;
   if half[fill_pointer].state != EMPTY then error "decode overwrites a frame not yet sent"; endif;
   slot[start_slot].state := DECODING;
+  slot[start_slot].written := false;
   decoding := true;
   decode_slot := start_slot;
   decode_half := fill_pointer;
@@ -524,8 +606,7 @@ ruleset pass: boolean do
       slot[s].state := HELD;
       slot[s].held := true;
       undefine slot[s].kind;
-      slot[s].hold := hold_counter;
-      hold_counter := (hold_counter + 1) % HOLD_COUNT;
+      slot[s].hold := next_hold();
     else
       -- pass, failed extended or plain decode, or a failure while a slot is held
       free_slot(s);
@@ -618,29 +699,18 @@ end;
 
 -- MODEM POWER CONTROLLER, FOUR-PHASE
 
+-- The modem may remove VDD_DEC while the request and the acknowledge are both high, and restores it
+-- before it drops the request. Nothing in the block reads the rail, so it has no state here: the
+-- power invariant holds in every state in which the rail may be off.
 rule "modem requests sleep"
-  !request & !ack_pin & rail & !quiet
+  !request & !ack_pin & !quiet
 ==>
 begin
   request := true;
 end;
 
-rule "modem removes VDD_DEC"
-  request & ack_pin & rail
-==>
-begin
-  rail := false;
-end;
-
-rule "modem restores VDD_DEC"
-  !rail
-==>
-begin
-  rail := true;
-end;
-
 rule "modem drops the request"
-  request & ack_pin & rail
+  request & ack_pin
 ==>
 begin
   request := false;
@@ -666,11 +736,22 @@ end;
 
 -- PROGRESS
 
--- From any state, with no new requests, no resets and every stream willing, the block
--- must reach a settled state. The checker runs with stuck-state detection, so a quiet
--- state that is not settled and has no move left is reported as a deadlock.
+-- With no new requests, no resets and every stream willing, the block must reach a settled state.
+-- The checker runs with stuck-state detection, so a quiet state that is not settled and has no
+-- move left is reported as a deadlock. Quiet moves are a subset of the others, so every state
+-- reached after going quiet is also reached before. Going quiet is therefore allowed only where
+-- none of the block's own moves below is left: any stuck state is still found, and the quiet
+-- copy of the state space stays small.
+function block_moves_left(): boolean;
+begin
+  return channel_valid | rows | decoding | half[drain_pointer].state = FULL
+         | request_sync != request | ack_pin != ack
+         | (power = AWAKE & request_sync) | (power = SLEEPING & !decoding)
+         | (power = ASLEEP & (!request_sync | !ack)) | power = WAKE_CLOCK | power = WAKE_RELEASE;
+end;
+
 rule "firmware and modem go quiet"
-  !quiet
+  !quiet & !block_moves_left()
 ==>
 begin
   quiet := true;
@@ -678,20 +759,30 @@ end;
 
 rule "settled"
   quiet
-  & !channel_valid & queue_count = 0 & !loading & source_count = 0 & !decoding
+  & !channel_valid & queue_count = 0 & !rows & source_count = 0 & !decoding
   & (forall h: HalfIndex do half[h].state = EMPTY endforall)
-  & power = AWAKE & !request & !ack_pin & rail
+  & power = AWAKE & !request & !ack_pin
 ==>
 begin
 end;
 
 -- OWNERSHIP
 
-invariant "a loading slot belongs to the active load command"
+invariant "a loading slot belongs to the accepted active command or to the rows in flight"
   forall s: SlotIndex do
-    slot[s].state = LOADING -> (loading & !loading_discard & loading_slot = s)
+    slot[s].state = LOADING
+    -> ((queue_count > 0 & granted & !dropping & queue[0].slot = s) | (rows & rows_kept & rows_slot = s))
   endforall
-  & (loading & !loading_discard -> slot[loading_slot].state = LOADING);
+  & (queue_count > 0 & granted & !dropping -> slot[queue[0].slot].state = LOADING)
+  & (rows & rows_kept -> slot[rows_slot].state = LOADING);
+
+invariant "rows in flight and the next accepted command never share a slot"
+  (POP_AT_LAST_BEAT & rows & rows_kept & queue_count > 0 & granted & !dropping) -> queue[0].slot != rows_slot;
+
+invariant "a loaded slot has every row of its codeword"
+  forall s: SlotIndex do
+    slot[s].state = PENDING -> slot[s].written
+  endforall;
 
 invariant "a decoding slot belongs to the running decode"
   forall s: SlotIndex do
@@ -722,8 +813,8 @@ invariant "a running decode owns exactly one half"
 
 -- POWER
 
-invariant "clamps set and core in reset while the rail is off"
-  !rail -> (clamp & core_reset & !decoding);
+invariant "clamps set and core in reset while the rail may be off"
+  (request & ack_pin) -> (clamp & core_reset & !decoding);
 
 invariant "acknowledge low outside a wake or sleep only after a reset that found it low"
   (!ack & power != AWAKE & power != SLEEPING) -> reset_ack_low;
