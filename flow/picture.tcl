@@ -14,8 +14,32 @@ foreach {lef lib} $block_views {
 }
 read_def $::env(PICTURE_DEF)
 
+# USED SPARES
+# The spare cells that an ECO has taken, from its list (first column, after a header row).
+set used {}
+if {[info exists ::env(PICTURE_USED)] && $::env(PICTURE_USED) ne ""} {
+  set list [open $::env(PICTURE_USED)]
+  foreach line [lrange [split [read $list] "\n"] 1 end] {
+    if {[string trim $line] ne ""} {
+      lappend used [lindex [split $line "\t"] 0]
+    }
+  }
+  close $list
+  if {![llength $used]} {
+    error "picture: no cells in $::env(PICTURE_USED)"
+  }
+}
+
 # PICTURE
 # Cells, macros and pins, with the supply straps hidden: they would cover the cells. The spare cells are
-# highlighted in orange. A highlight needs the viewer, so the picture is drawn in a headless viewer session.
+# highlighted in orange and the used ones in green. A highlight needs the viewer, so the picture is drawn in a
+# headless viewer session.
 set draw [list save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Pins false} $::env(PICTURE_PNG)]
-gui::show "select -type Inst -name spare_* -highlight 4\n$draw\ngui::hide" false
+set marks ""
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set group [expr {$name in $used ? 0 : 4}]
+  append marks "select -type Inst -name $name -highlight $group\n"
+}
+gui::show "$marks$draw\ngui::hide" false
