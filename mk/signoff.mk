@@ -15,7 +15,7 @@ CHECK_STEPS_SUMMARY = $(SIGNOFF_BUILD)/checks_summary.txt
 SIGNOFF_STEPS := commit build-core build-top eco-top signoff-core signoff-eco
 SIGNOFF_CHECK_STEPS ?= flat-timing flat-clock ir-sum check-bumps check-budgets-top check-budgets-routed \
   check-floorplan-core check-floorplan-top check-spares-core check-spares-top check-slvt-core check-slvt-top \
-  check-scan-core check-scan-top check-fourstate check-isolation check-poweroff
+  check-scan-core check-scan-top check-fourstate check-isolation check-poweroff equiv-eco
 
 # STEPS
 goal_flat-timing := flat-timing
@@ -35,6 +35,7 @@ goal_check-scan-top := check-scan LEVEL=pdec
 goal_check-fourstate := check-fourstate
 goal_check-isolation := check-isolation
 goal_check-poweroff := check-poweroff
+goal_equiv-eco := equiv-eco equiv-top-case
 
 run_level_signoff-core := pdec_core
 run_level_signoff-eco := pdec_eco
@@ -131,11 +132,13 @@ figure_check-slvt-top = $(figure_slvt)
 
 figure_scan = sed -nE 's/^SCAN ([0-9]+ chains, [0-9]+ shifts).*/\1/p' $$log
 figure_check-scan-core = $(figure_scan)
-figure_check-scan-top = $(figure_scan)
+figure_check-scan-top = { $(figure_scan); sed -nE 's/^used spare flops of pdec off the chains, which scan misses: ([0-9]+).*/\1 used spare flops off the chains/p' $$log; } \
+  | paste -sd ';' | sed 's/;/, /g'
 
 figure_check-fourstate = sed -nE 's/^FOURSTATE (judged .*), fault.*/\1/p' $$log
 figure_check-isolation = sed -nE 's/^(clamps: [^;]*);.*/\1/p' $$log
 figure_check-poweroff = sed -nE 's/^check-poweroff: PASS \((.*)\)/sets \1/p' $$log
+figure_equiv-eco = sed -nE 's/^equiv-eco: //p' $$log | tail -n 1
 failure_check-poweroff = { grep -m 1 '^check-poweroff: FAIL' $$log || $(failure_default); }
 
 # SUMMARY
