@@ -19,7 +19,7 @@ tools-present:
 	done
 
 # The simulator for the bench's four-state runs (tb.mk): file list, top, seed, plusargs.
-sim_bench = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
+sim_bench = $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3) $(4)
 
 # SYNTHESIS
 # Slow corner, registers kept by name and polarity; the hardened partition stays a box at the top.
