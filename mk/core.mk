@@ -15,7 +15,7 @@ core-lint:
 
 $(CORE_BUILD)/verilator/Vpdec_core_tb: $(CORE_RTL) $(CORE_MODELS) $(CORE_TB)
 	mkdir -p $(CORE_BUILD)/verilator
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --assert \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --assert \
 		--Mdir $(CORE_BUILD)/verilator --top-module pdec_core_tb \
 		$(CORE_MODELS) $(CORE_RTL) $(CORE_TB) -o Vpdec_core_tb
 

@@ -42,9 +42,9 @@ early-top: $(FLOW_BUILD)/pdec/synth/pdec.v
 # Lock, design, bench and line and branch coverage at both levels, with mutants at the top; the partition
 # through placement, with its proof and timing; early sign-off of both levels; the floorplan check on the placed
 # partition and on its broken case.
+# make test runs the same parts side by side (mk/ci.mk).
 flow-ci: tools-present
-	signoff run signoff/pdec_core.toml --only lock,design,bench,coverage -j $(FLOW_THREADS) --out $(SIGNOFF_BUILD)/pdec_core.ci
-	signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(SIGNOFF_BUILD)/pdec.ci
+	$(MAKE) ci-bench-core ci-bench-top THREADS=$(FLOW_THREADS)
 	$(MAKE) place-core timing-core equiv-core
 	$(MAKE) check-floorplan-core check-floorplan-case
 	$(MAKE) early-core early-top

@@ -50,7 +50,7 @@ top-elab:
 # Unit bench of the top around a stub core, every test with several seeds.
 top-unit:
 	mkdir -p $(TOP_BUILD)/unit
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	  --top-module tb_pdec_top -Mdir $(TOP_BUILD)/unit/obj \
 	  $(TOP_UNIT)/pdec_stub_pkg.sv $(TOP_LIB_RTL) $(TOP_RTL) $(TOP_MODELS) \
 	  $(TOP_UNIT)/pdec_core_stub.sv $(TOP_UNIT)/tb_pdec_top.sv $(TOP_CELLS) > $(TOP_BUILD)/unit/build.log 2>&1
