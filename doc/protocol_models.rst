@@ -32,7 +32,10 @@ interleaving:
   status copies taken after the last command;
 - the loader keeps the slot table (free, loading, loaded, decoding, held,
   with a hold flag that stays on through the retransmission), its queue of
-  two commands and the active command;
+  two commands and the active command. As in release 1.2, the active command
+  leaves the queue at its codeword's last beat, and the rows still in
+  flight carry the loader's held slot and kept flag until a last-row
+  message sets ``SLOT_LOADED``;
 - the modem streams each announced codeword as one message, and the sink
   takes each frame as one message;
 - the decoder keeps one pending START and one running decode, reserves a
@@ -43,7 +46,7 @@ interleaving:
 - ``rst_dec_n`` alone, ``hresetn`` alone and both together at any point.
 
 A message that its receiver does not expect in its state is an explicit
-error rule (a fourth load command, a window write reaching clk_dec during a
+error rule (a third load command that finds the queue full, a window write reaching clk_dec during a
 decode, a codeword with no loading slot, the request falling before the
 acknowledge rose).
 
@@ -105,8 +108,11 @@ What the models leave out
 The messages model:
 
 - plain codewords, which behave as new ones that are never held;
-- the third load command, which the model's firmware never writes (it
-  announces at most two codewords ahead of the stream);
+- a third load command written before the active codeword's last beat has
+  been sent (the model's firmware writes one only after it, as the
+  interface notes allow), and the cycle between the last beat and the pop,
+  which the model takes as one step: a command written after the last beat
+  crosses to clk_dec in more than one cycle;
 - beats within a codeword or frame, DEC_CFG checks, schedule errors, window
   reads, IRQ flags and the length of the internal resets (a reset is one
   event, and a reset of both domains is one event in which they overlap);
@@ -121,6 +127,10 @@ The messages model:
 
 The pipeline model:
 
+- the load queue of release 1.2: it still pops the active command at its
+  last row, as release 1.1 did, so the one cycle between the last beat and
+  the pop and the rows in flight behind it are checked by the messages model
+  and the bench alone;
 - retransmissions, window accesses and ``hresetn`` (the messages model has
   them). Holds come from failed decodes and end by RELEASE;
 - sizes: a codeword is two rows, a frame two words, the wake holds the core
@@ -147,15 +157,22 @@ were taken with the machine shared with other jobs.
      - time
      - result
    * - pdec_messages
-     - 28,515,048
-     - 179,129,328
-     - 204 s
+     - 9,900,938
+     - 74,579,483
+     - 121 s
      - no error
    * - pdec_pipeline
      - 2,871,994
      - 41,228,114
      - 52 s
      - no error
+
+The messages model of release 1.2 has fewer states than release 1.1's
+(28,515,048): it leaves a stale status's busy flag and a released hold's
+number undefined, numbers codewords and holds from 0 again once nothing
+refers to them, folds the rail into the handshake, and lets firmware and the
+modem go quiet only in states where the block has no move of its own left.
+A quiet move is a subset of the others, so every stuck state is still found.
 
 ``make model`` fails when ``rumur`` is missing, when a model does not
 compile, when a property or deadlock check fails and when a run passes five
@@ -223,13 +240,20 @@ it says otherwise. The specification must state each one.
      - ``pwr_sleep_ack`` falls with the clamps set and the core in reset, before any wake has run, so the
        modem takes the block as awake (M10, C6).
 
+   * - P12
+     - The active load command leaves the queue one cycle after its codeword's last beat, kept or
+       dropped (release 1.2).
+     - With the pop at the last row, a third command written after the last beat, while the rows wait
+       for channel reads, finds the queue full and is refused, and the next codeword goes to the next
+       command written (M11).
+   * - P13
+     - ``SLOT_LOADED`` is set at the last row from the loader's held slot and kept flag, never from the
+       queue head.
+     - After the early pop the head is the next command, and its slot is marked loaded before its own
+       rows exist (M12; the design review's E1 has the hang of the same cause).
+
 Checked and not forced:
 
-- A slot counts as loaded when its last row is in the macro. Marking it at the
-  last beat gave no counterexample, because one decode runs at a time and its
-  last channel read comes at least three cycles before it ends, so the row
-  buffer drains before the next launch. We keep the rule, since it does not
-  rest on that timing.
 - A buffer half may be freed when its last word is read into the output
   queue instead of when its last beat is taken. Both pass, so the earlier
   release is free to use.
@@ -304,6 +328,19 @@ directed testbench run.
      - ``wake_reset``, the wake-reset run of the top testbench (``+test=power,wake_reset``): ``rst_dec_n`` and
        ``hresetn``, alone and together, at each cycle of a wake. Check that ``pwr_sleep_ack`` falls only
        after a whole wake, except after a reset of both domains.
+   * - M11
+     - LOAD A (new, slot 1) accepted, LOAD B (new, slot 0) queued. A streams to its last beat while its
+       rows wait for the channel reads. LOAD C is written after A's last beat and reaches the loader
+       while A is still queued: C is refused.
+     - ``eco_race`` in ``+test=stream,eco_queue`` of the release 1.2 bench: slot 1 decodes while K
+       streams into slot 0, a third LOAD is written just after K's last beat. Check no LOAD_ERR and every
+       codeword bit-exact in its own slot. It fails on release 1.1's RTL, as it must.
+   * - M12
+     - LOAD A (slot 0) accepted, LOAD B (slot 1) queued. A streams and the queue pops; A's last row is
+       written before B's first check, and slot 1 is marked loaded.
+     - ``eco_short`` and ``eco_status_rows`` in ``+test=stream,eco_queue``: N = 64 back to back into
+       alternate slots, and STATUS read back to back while the rows wait. Check that only slot 0 is
+       loaded at A's last row and that slot 1 is loaded only after B's own.
    * - C1
      - Cycle 1 LOAD slot 0, cycle 4 LOAD slot 0, cycle 7 START slot 1, then quiet: the second load
        waits on slot 0 for ever.
