@@ -347,9 +347,10 @@ runs/ as history.
      - serious
      - Used spare flops stay off the chains, and the specification counts
        the flops that scan then misses. eco/spares.tsv lists the used
-       cells. The spare check of the ECO's top holds those to their new
-       nets and every other set to its tie net, and computes reach over the
-       unused sets only.
+       cells. The spare check of the ECO's top holds those to the logic and
+       every other set to its tie net, holds the reach where the sets stand,
+       and reports the reach over the whole sets alone (58.9 um), which no
+       bar can hold once sets are used.
      - make check-spares-top on the ECO's top with eco/spares.tsv, and its
        failing case
    * - E3
