@@ -30,3 +30,19 @@ pdec_core,setup_slack_ns,0.035996
 pdec_core,synth_cells,42321
 pdec_core,timed_endpoints,37928
 pdec_core,wire_length_um,459214
+pdec_eco,bench_decode_cycles,1097
+pdec_eco,bench_power_from_ns,4384
+pdec_eco,bench_power_to_ns,22682
+pdec_eco,cell_area_um2,2553.82
+pdec_eco,core_area_um2,39015.2
+pdec_eco,die_area_um2,39885.3
+pdec_eco,excepted_endpoints,764
+pdec_eco,exceptions,20
+pdec_eco,hold_slack_ns,0.018339
+pdec_eco,max_delays_ns,1
+pdec_eco,period_ns,1.01725
+pdec_eco,power_mw,59.7746
+pdec_eco,setup_slack_ns,0.069556
+pdec_eco,synth_cells,13427
+pdec_eco,timed_endpoints,13226
+pdec_eco,wire_length_um,126533
