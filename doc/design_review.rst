@@ -333,11 +333,13 @@ runs/ as history.
        stream until its last row. ``SLOT_LOADED`` is set from them at the
        last row, and the queue's granted and dropping flags clear at the
        pop (*pdec interface*, section Load command and LLR stream).
-     - tb/pdec_tb.sv runs of the patched testbench: +test=eco_queue (cases
-       A and B, a third LOAD after a last beat and in the cycle of the pop,
-       START during the rows) and +test=eco_reset_power (``rst_dec_n``,
-       ``RELEASE`` and a sleep with rows pending); make model
-       (model/murphi/pdec_messages.m)
+     - patched testbench (tb/pdec_tb_eco.sv): ``eco_hold`` in
+       +test=hold,eco_hold (cases A and B, and ``RELEASE`` during a
+       retransmission's rows), ``eco_queue`` in +test=stream,eco_queue (the
+       race, the third LOAD swept across the pop, START during the rows),
+       ``eco_reset_power`` in +test=reset_dec,eco_reset_power; pass on RTL
+       and on the ECO's netlists in run 61 (sign-off ``bench`` and
+       ``gatesim``); make model (model/murphi/pdec_messages.m)
    * - E2
      - The project's spare and scan checks fail on any used spare
      - The spare check wants every spare input on its set's tie net and
@@ -351,8 +353,9 @@ runs/ as history.
        every other set to its tie net, holds the reach where the sets stand,
        and reports the reach over the whole sets alone (58.9 um), which no
        bar can hold once sets are used.
-     - make check-spares-top on the ECO's top with eco/spares.tsv, and its
-       failing case
+     - make check-spares-top on the ECO's top with eco/spares.tsv and
+       make check-scan (3 used flops off the chains), steps of make signoff
+       (pass in run 61), and the spare check's failing case
    * - E3
      - The new pop is timed from the ``llr_*`` ports through spares and long
        wire
@@ -364,8 +367,10 @@ runs/ as history.
      - serious (risk)
      - The queue pops one cycle after the last beat, from a registered
        last-beat flag, so no new path starts at a port.
-     - sign-off timing of the ECO's top; port budget of ``llr_*`` (make
-       check-budgets-routed)
+     - sign-off timing of the ECO's top (+69.6 ps setup, +18.3 ps hold in
+       run 61; the new paths' worst, +167.7 ps at SS, in the ECO stage's
+       report); port budget of ``llr_*`` (make check-budgets-routed, pass
+       in run 61)
    * - E4
      - A held slot taken at the last beat would misaddress the stream's rows
      - Rows are written during the stream. With back-to-back codewords into
@@ -376,9 +381,10 @@ runs/ as history.
      - The held slot follows the active command while the loader is idle
        and is taken as the stream starts. Every row of the codeword is
        addressed from it.
-     - tb/pdec_tb.sv run +test=eco_queue of the patched testbench
+     - ``eco_queue`` in +test=stream,eco_queue of the patched testbench
        (back-to-back codewords into alternate slots, N = 64, early
-       ``llr_last``)
+       ``llr_last``), pass in run 61; a mutant that addresses the rows from
+       the queue head fails it
    * - E5
      - ``SLOT_BUSY`` without ``SLOT_LOADED`` does not show the end of the row
        writes
@@ -389,7 +395,8 @@ runs/ as history.
      - minor
      - *pdec interface* says that only ``SLOT_LOADED`` shows a complete
        codeword, and gives what ``LOAD_ACTIVE`` and ``SLOT_BUSY`` cover.
-     - the specification's status table (*pdec interface*, ``STATUS``)
+     - the specification's status table (*pdec interface*, ``STATUS``);
+       ``eco_queue`` reads STATUS back to back while the rows wait
    * - E6
      - The loader's nets run past the top's most crowded routing area
      - The tightest global-routing area of the top, at channel macro A's pin
@@ -398,4 +405,6 @@ runs/ as history.
      - minor
      - The ECO script reroutes only the touched nets, incrementally, with
        that area in view.
-     - sign-off timing and routing of the ECO's top
+     - the ECO stage's check that no rerouted net has a guide or wire in
+       that area; sign-off ``routing`` and timing of the ECO's top (pass in
+       run 61)

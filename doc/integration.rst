@@ -12,8 +12,34 @@ needs.
 
 Figures that come from a run of the layouts are collected in the last
 section, each with its run, so that they can be replaced when the layouts
-change. The current ones are from the layouts of release 1.1, which is
+change. The current ones are from the layouts of release 1.2, which is
 built at 32 lanes (*pdec specification*, section Lane count).
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO of release 1.1's top, which the block's
+flow rebuilds from the frozen sources and then changes on its spare cells
+(``make eco-top``, *Release 1.2 ECO* in runs/). For the chip team:
+
+- The base layers, every cell and its place, the pins, their order and the
+  outline are those of release 1.1, which sign-off's frozen check holds.
+  Only metal and vias on M1 to M7 differ, over 30 nets in the north-west
+  band of the top. The partition is unchanged, GDS included.
+- The abstract, the port list and the supply pins are unchanged. The
+  netlist gains no cell: 11 spare cells of sets 22, 25 and 26 join the
+  logic, and three spare flops become sinks of ``clk_dec`` leaf nets.
+- The load queue frees its entry one cycle after a codeword's last beat, so
+  a third load command written after that beat is always queued
+  (*pdec interface*, section Load command and LLR stream). ``LOAD_ACTIVE``
+  can now fall before the codeword's last row is in the channel memory, and
+  only ``SLOT_LOADED`` says that a codeword is complete. Firmware that
+  waited for ``LOAD_ACTIVE`` to fall before its third command may write it
+  once the last beat has been sent.
+- The three new registers are not on any scan chain (see Test), so the
+  chains are as before.
+- Timing views, SPEF, SDC and the netlists are written again from the ECO's
+  layout; the figures in the last section are theirs.
 
 Views
 -----
@@ -293,6 +319,9 @@ chain         clock      rail                      flops
   mode. VDD_DEC must be on in test.
 - Shift runs at 100 MHz on both clocks, each chain on its own clock.
   ``scan_in`` and ``scan_out`` have 2 ns budgets in shift mode.
+- The three registers of release 1.2 sit in spare flops whose scan pins
+  stay tied, so they are on no chain, and scan does not observe them or the
+  few gates that only they read.
 - A chain of odd length gives its data inverted at ``scan_out``, because
   each flop inverts. The scan check's record (*Project checks*, scan shift)
   gives each chain's length and polarity.
@@ -310,7 +339,10 @@ every output is open. The cells are named ``spare_<set>_<kind><n>``, so the
 routed netlist and DEF give each one's place, and the layout pictures show
 them in orange. No spare flop is on a scan chain. A fix that uses one keeps
 its ``SE`` tied low and takes its clock from a nearby leaf of the tree of
-the same clock. The counts are in the last section.
+the same clock. Release 1.2 uses 11 cells of three top sets
+(``eco/spares.tsv``), shown in green in the layout picture; 220 cells stay
+free at the top, all 470 in the partition. The counts are in the last
+section.
 
 Firmware
 --------
@@ -320,7 +352,8 @@ Firmware sequences, gives the exact steps. In outline:
 
 - Load. Each codeword on the LLR stream is announced by a write to
   ``LOAD`` (length, kind, slot). The block holds ``llr_ready`` low until it
-  holds the command, and keeps at most two commands queued.
+  holds the command, and keeps at most two commands queued. A command leaves
+  the queue one cycle after its codeword's last beat.
 - Start. Firmware writes the node schedule and the bit-type map through the
   ``SCHED`` and ``BTYPE`` windows, then ``DEC_CFG`` and ``START``. The
   decode starts once its codeword is in and a half of the decoded-bit
@@ -356,46 +389,49 @@ rest on the SRAM views.
 Figures and their runs
 ----------------------
 
-Run 58 is ``make signoff`` on a clean clone of ``8acb483``, which built both
-levels and gave SIGNOFF PASS on each (*Release 1.1*). The views run is
-``make views`` on its layouts, after it. The reload run is ``make
-reload-rate`` at the content of ``8acb483``.
+Run 61 is ``make signoff`` on a clean clone of ``d70cf63``, which built both
+levels of release 1.1, applied the ECO and gave SIGNOFF PASS on the
+partition and on the ECO's top (*Release 1.2*). The views run is ``make
+views`` on its layouts, after it. The reload run is ``make reload-rate`` at
+the content of ``8acb483``, whose window path release 1.2 does not change.
 
 ==========================================  ====================================================  =================
 figure                                      value                                                 run
 ==========================================  ====================================================  =================
 die (abstract size)                         235.98 x 169.02 um                                    views run
-core                                        233.82 x 166.86 um from (1.08, 1.08)                  run 58
-partition (``u_core``)                      from (46.08, 8.256) to (206.244, 150.816) um          run 58
+core                                        233.82 x 166.86 um from (1.08, 1.08)                  run 61
+partition (``u_core``)                      from (46.08, 8.256) to (206.244, 150.816) um          run 61
 signal pins                                 261                                                   views run
 west pins (from the south-west corner)      67, y = 35.3 to 107.3 um                              views run
 east pins                                   68, y = 57.1 to 131.1 um                              views run
 north pins                                  98, x = 56.1 to 203.2 um                              views run
 south pins                                  28, x = 96.7 to 149.7 um, ``clk_dec`` at 126.16 um    views run
-bumps                                       VDD 6, VDD_DEC 9, VSS 20                              run 58
+bumps                                       VDD 6, VDD_DEC 9, VSS 20                              run 61
 supply pin shapes on M8 and M9              VDD 30, VDD_DEC 54, VSS 63                            views run
 worst setup at SS, top and partition        +69.6 ps and +36.0 ps (sign-off the same)              views run
 worst hold at SS, top and partition         +51.9 ps and +31.0 ps (sign-off +51.9 and +31.1)      views run
 slow model against the netlist              988 arcs, at most 0.2 ps optimistic, median +0.1 to   views run
                                             +0.4 ps pessimistic, at most 15.7 ps pessimistic
-clk_dec at the port registers               210.9 to 229.9 ps late (mean 224.1), 182.4 ps         views run
-                                            earliest, over 763 registers
-clk_dec skew at the port registers          19.1 ps (late arrivals)                               views run
+clk_dec at the port registers               210.9 to 229.9 ps late (mean 224.2), 182.4 ps         views run
+                                            earliest, over 764 registers (the ECO's
+                                            ``load_last`` flop joins them)
+clk_dec skew at the port registers          19.0 ps (late arrivals)                               views run
 hclk at the port registers                  53.0 to 55.5 ps late, skew 2.5 ps, 106 registers      views run
 clk_dec at the partition's clock pin        49.3 ps late, 42.4 ps early                           views run
 model clock tree path, clk_dec              185.2 to 224.2 ps (SS), 140.5 to 172.7 (TT),          views run
                                             116.6 to 145.7 (FF); least of each table
 model clock tree path, hclk                 46.2 to 52.8 ps (SS); least of each table             views run
 model minimum period at SS                  clk_dec 950.7 ps, hclk 928.3 ps                       views run
-clk_dec insertion and skew, both levels     247.4 ps and 22.4 ps over 11,254 registers            flat clock check,
-                                                                                                  run 58
-static IR drop at the workload's power      VDD 0.95%, VDD_DEC 0.46% + 1.60%, VSS 0.49% + 1.68%   run 58
+clk_dec insertion and skew, both levels     247.4 ps and 22.4 ps over 11,257 registers            flat clock check,
+                                                                                                  run 61
+static IR drop at the workload's power      VDD 0.95%, VDD_DEC 0.46% + 1.60%, VSS 0.49% + 1.68%   run 61
 clamps on partition outputs                 172 of 172                                            isolation check,
-                                                                                                  run 58
-scan chains 0 to 7                          1,099 to 1,100 flops                                  scan check, run 58
-scan chains 8 to 10, 11                     819, 819, 819 and 314 flops                           scan check, run 58
+                                                                                                  run 61
+scan chains 0 to 7                          1,099 to 1,100 flops                                  scan check, run 61
+scan chains 8 to 10, 11                     819, 819, 819 and 314 flops; 3 used spare flops off   scan check, run 61
+                                            the chains
 spare cells                                 47 sets, 470 cells in the partition; 33 sets, 231     spare check,
-                                            cells at the top                                      run 58
+                                            cells at the top, of which 11 are used (220 free)     run 61
 window writes                               7.36 ``hclk`` cycles a word, 512 words in 9.4 us      reload run
 ==========================================  ====================================================  =================
 

@@ -278,6 +278,13 @@ partition caught 28 of 30 and 17 of 20, with the survivors of the first partitio
 queue term, the repeat length bit, the psum g-step test, ``leaf_after`` and the after-node stall); the top
 caught 28 of 30 and 18 of 20, with the same four survivors as the top's draw above. Run 59 drew the same.
 
+Release 1.2's run (run 61, ``runs/release-1.2.rst``) drew on the patched design and the ECO's netlists. The
+partition again caught 28 of 30 and 17 of 20. The ECO's top caught 28 of 30 and 18 of 20 (one more proved
+equivalent), and its survivors are the same four as the top's draw above: the core clock enable, bit 6 of
+the PCR margin sum, ``start`` in the length load and ``frame_valid[1]`` in the frame-length select. No mutant
+of the changed loader and queue logic survived; four hand-drawn mutants of the review's findings are each
+caught by the patched bench (``runs/eco.rst``).
+
 Open
 ----
 
