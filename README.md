@@ -11,68 +11,80 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 
 ![placed top level](doc/img/pdec_placed.png)
 
-The 32-lane block is **signed off** as release 1.1 at commit `0c2a397` (`runs/release-1.1.rst`). Its layouts
-are those of one `make signoff` on a clean clone of `8acb483` (run 58): both levels give **SIGNOFF PASS** on
-whole sign-off runs, and every step that it runs passes, among them flat timing across both levels and the
-partition's port budgets against the placed and the routed top. `0c2a397` adds only the sign-off record
-that run wrote. The release bars (`signoff run --release`) pass at both levels on the same layouts (run 59),
-`make views` builds and reads back every hand-off view, and CI passes. Later commits change documents and
-records only. The outline, 233.82 x 166.86 um of core, is held by the specification's goals on die area,
-width and height and by the project's goal on core area.
+The 32-lane block is **signed off** as release 1.2 at commit `16f47a4` (`runs/release-1.2.rst`), a
+metal-only ECO of release 1.1's top on its spare cells. Its layouts are those of one `make signoff` on a
+clean clone of `d70cf63` (run 61): it rebuilt both levels of release 1.1 from the frozen sources, applied the
+ECO (`make eco-top`), and gave **SIGNOFF PASS** on whole sign-off runs of `pdec_core` and of the ECO's top
+`pdec_eco`, whose frozen check holds base layers, placement, pins, pin order and outline to release 1.1's
+routed top (0 cells added, removed, moved or resized; 30 nets rerouted). Every project step passed on the
+ECO's top, eqcheck's proof of its routed netlist against the patched RTL among them. The release bars
+(`signoff run --release`, run 62) and `make views` on run 61's layouts were started after it; their results
+go to `runs/release-1.2.rst`. CI passes on a clean clone (`5c3a817`, 27 minutes beside a whole sign-off run).
+`16f47a4` adds only the sign-off record that run 61 wrote.
 
-Release 1.0 (tag `release-1.0`, commit `699dbe3`, runs 52 and 53, `runs/release-1.0.rst`) stays in the
-history and builds from its commit as before. Release 1.1 changes, each with its reason in `runs/`:
+Three releases stand in the history, each buildable from its tag: release 1.0 (`release-1.0`, `699dbe3`,
+`runs/release-1.0.rst`), release 1.1 (`release-1.1`, `0c2a397`, `runs/release-1.1.rst`) and release 1.2
+(`release-1.2`, `16f47a4`). Release 1.2 changes, from release 1.1:
 
-- **Port budgets that describe the routed top.** The half-row select of the channel memory is held in 32
-  copies, one beside each byte of `chan_data` (an RTL change after the freeze, `runs/budgets.rst`), which
-  took the bus from 657 ps to about 420 ps after the partition's mean register clock. Every budget of the
-  partition is derived from the routed and the placed top with the margin that the specification states
-  (section Port budgets), and the partition is rebuilt against them. `make check-budgets-top` and
-  `check-budgets-routed` are steps of `make signoff`.
-- **Spare cells** at both levels: tied sets of gates and one scan flop, 1.0% of the partition's cells and
-  1.2% of the top's, every row within 20 um of a set (specification, section Spare cells; orange in the
-  layout pictures), checked by `make check-spares-core check-spares-top`, also steps of `make signoff`.
-- **VDD margin at the top**: two M8 straps of each net every 12.5 um, as over the partition, took the
-  top's VDD drop from 1.76% to 0.95% on the release layouts (`runs/ir_top.rst`).
-- **Tests for surviving mutants** (`runs/mutants.rst`): a HARQ case that catches the PC-bit scan's
-  missing wait, a check in the power-off run that the partition's clock stays still while its rail is
-  off, and a proof (`make prove-mutants`) that the copy store's queue term cannot change anything. The
-  leaf-wait mutant stays open, argued and not proven.
-- The outline joins the top's sign-off goals.
+- **The load queue frees its entry at the last beat** (`runs/eco.rst`). Release 1.1 kept a load command
+  until its codeword's last row was in the channel memory, tens of cycles after the last beat while the
+  core read the channel, so a third command written in that window was refused and the next codeword went
+  to the next command written. The head now leaves one cycle after the last beat, from a registered flag,
+  and the loader holds the slot and kept flag of the rows in flight; `SLOT_LOADED` is set at the last row
+  (*pdec interface*, section Load command and LLR stream; review rows E1 to E6).
+- **As a metal-only ECO.** The RTL and bench change is one patch (`eco/release-1.2.patch`) that make applies
+  to a copy, so the checkout still rebuilds release 1.1's databases. `flow/eco.tcl` maps the change onto
+  3 spare flops and 8 spare gates of three top sets (`eco/spares.tsv`, green in the picture), found by
+  query, and reroutes only the 30 touched nets. Its own sign-off configuration (`signoff/pdec_eco.toml`) has
+  the same limits, a `[frozen]` table and goals that hold every cell in place.
+- **Checks of the ECO's top**: the spare check holds the used cells to the logic and every other set to its
+  tie net, the scan check counts the used flops off the chains, and eqcheck proves the routed top against
+  the patched RTL (`make equiv-eco`).
+- **CI in three lanes**, side by side within 15 threads, with the patched bench added: about 14 minutes on
+  a clean checkout, against 27.
+
+Release 1.1 had, over release 1.0: port budgets derived from the routed and the placed top (with 32 copies
+of the half-row select), spare cells at both levels, two M8 straps a net every 12.5 um at the top (VDD drop
+1.76% to 0.95%), tests and a proof for surviving mutants, and the outline among the top's goals
+(`runs/release-1.1.rst`).
 
 ## Targets and results
 
-Figures from run 58 (`runs/release-1.1.rst`), recorded in `runs/signoff.csv`. Timing is at SS (0.63 V,
-100 C) and FF with 5% derates and 10% on the typical-only SRAM views, so every figure that involves an
-SRAM, power and IR drop among them, is an estimate.
+Figures from run 61 (`runs/release-1.2.rst`), recorded in `runs/signoff.csv`; the top's are those of the
+ECO's top. Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 10% on the typical-only SRAM views, so
+every figure that involves an SRAM, power and IR drop among them, is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Decode of a rate-1/2 N = 2,048 frame | at most 1,200 cycles (32 lanes) | 1,097 cycles (cycle model 1,096) | bench `+test=workload` |
 | clk_dec 983.04 MHz, setup | met at SS | partition +36.0 ps, top +69.6 ps, flat +36.0 ps | sign-off `slack`, `make flat-timing` |
 | Hold | met at SS and FF | partition +15.4 ps, top +18.3 ps, flat +15.4 ps (FF) | sign-off `slack`, `make flat-timing` |
+| Metal-only ECO | base layers, placement, pins, pin order and outline of release 1.1 | frozen check passes: 0 cells added, removed, moved or resized; 30 nets rerouted | sign-off `frozen`, `goals` |
+| ECO equivalence | routed top equal to the patched RTL | proved (1,137 of 1,137 points, 20 s); sign-off's `equiv` and `rtl` pass | `make equiv-eco`, sign-off |
 | Partition port budgets | derived from the top with 40 ps late and 20 ps early (specification, Port budgets) | no miss in either mode at the routed top or at the placed top; closest 19.9 ps late (`btype_addr`, routed) and 15.8 ps early (`chan_half`, routed) | `make check-budgets-top`, `check-budgets-routed` |
-| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 247.4 ps / 22.4 ps over 11,254 registers (252.9 / 27.9 ps with the SRAM clock pins) | `make flat-clock` |
-| Utilization, outline | 52%, 1.4:1 | 52.1% flat on the placed layouts of a 233.82 x 166.86 um core, held by sign-off goals | `scripts/check_floorplan.py`, sign-off `goals` |
+| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 247.4 ps / 22.4 ps over 11,257 registers | `make flat-clock` |
+| Utilization, outline | 52%, 1.4:1 | 52.5% flat on the routed top of a 233.82 x 166.86 um core, held by sign-off goals | `scripts/check_floorplan.py`, sign-off `goals` |
 | SLVT share | at most 25% of cells | 6.85% partition, 2.35% top, 5.54% over both levels | `make check-slvt` |
 | Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 0.95%; VDD_DEC 0.46% + 1.60% = 2.06%; VSS 0.49% + 1.68% = 2.17% | sign-off `ir`, `make ir-sum` |
 | DRC, LVS | clean | pass at both levels (the flow's deck on drawn windows; LVS traces metal to pins) | sign-off `drc`, `lvs` |
-| Cells | about 48,000 (estimate) | 42,321 partition + 13,858 top after synthesis; 47,727 + 19,744 placed | sign-off `size` |
-| Spare cells | about 1% a level, within 20 um | 470 cells in 47 sets (1.0%) in the partition, 231 in 33 (1.2%) at the top; every row within 16.8 and 18.4 um of a set | `make check-spares-core`, `check-spares-top` |
-| Testbench | self-checking, at most 12 runs | 12 of 12 pass (16 items), in Verilator and in the four-state simulator | sign-off `bench`, `make bench-sim` |
+| Cells | about 48,000 (estimate) | 42,321 partition + 13,427 top after synthesis (patched RTL); 47,727 + 19,744 placed | sign-off `size` |
+| Spare cells | about 1% a level, within 20 um | 470 cells in 47 sets (1.0%) in the partition, 231 in 33 (1.2%) at the top, of which release 1.2 uses 11 in three sets; every row within 16.8 and 18.4 um of a set; 58.9 um from a whole set at the top | `make check-spares-core`, `check-spares-top` |
+| Testbench | self-checking, at most 12 runs | 12 of 12 pass (16 items), the release 1.2 cases among them, in Verilator and in the four-state simulator | sign-off `bench`, `make eco-bench-sim` |
 | Gate-level simulation | every run, 4 starts | pass at both levels (20 and 24 runs) | sign-off `gatesim` |
-| Coverage | 90% of lines and branches | 99.63% / 99.42% partition, 99.56% / 99.52% top; in CI | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.63% / 99.42% partition, 99.56% / 99.53% top; in CI | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 28/30 and 17/20 (partition), 28/30 and 18/20 (top) | sign-off `mutants` |
 | Power intent | clamps on every core output | 172 of 172 clamps kept, enabled from the isolation register and `test_mode` | `make check-isolation` |
-| Power-off run | outputs known, retransmission bit-exact | pass on RTL, mixed, synthesized and routed netlists: up to 9,996 bits forced, 5 frames bit-exact, every output known while off | `make check-poweroff` |
-| Scan | every chain shifts | 8 chains of 1,099-1,100 through the partition, top chains of 819 and 314 | `make check-scan` |
+| Power-off run | outputs known, retransmission bit-exact | pass on RTL, mixed, synthesized and routed netlists of release 1.2 | `make check-poweroff` |
+| Scan | every chain shifts | 8 chains of 1,099-1,100 through the partition, top chains of 819 and 314; the 3 used spare flops off the chains | `make check-scan` |
+| CI | about 20 minutes | 14 minutes on a clean checkout of a quiet machine, 27 minutes beside a whole sign-off run | `.ci/run` |
 
 ## What is open
 
 - The thinnest margins: flat hold +15.4 ps at FF; of the port budgets, 19.9 ps late on `btype_addr` and
   15.8 ps early on `chan_half` at the routed top. Each rebuild of a level moves the top's side of some
   partition pins by tens of ps, and the budgets' 40 ps margin covers one such move. The budgets were
-  derived from run 56's top and not again from run 58's.
+  derived from run 56's top and not again since; the ECO leaves the partition's boundary paths as they
+  were.
 - The DRC deck ran only on drawn windows, every draw clean: on the release layouts 154 of the partition's
   255 windows (eight draws; the last added one) and 177 of the top's 408 (six draws). The windows never
   drawn are mostly macro interiors, the partition seen from the top, and rows with few cells
@@ -90,9 +102,16 @@ SRAM, power and IR drop among them, is an estimate.
   A `rst_dec_n` that reaches the sequencer in the last cycles of a wake resets a block that is already awake.
 - Window writes to the schedule and bit-type memories take 7.36 hclk cycles a word, so a full HARQ reload
   of 512 words takes 9.4 us (measured by `make reload-rate`).
-- A load command leaves the queue only when its codeword's last row is in the channel memory, tens of
-  cycles after the last beat while the core reads the channel; a third command written before then is
-  refused and takes the next codeword. Firmware watches `LOAD_ACTIVE` and `LOAD_QUEUED`.
+- Spare cells after release 1.2: the three used sets leave the north-west corner of the top 58.9 um from
+  the nearest whole set, against the 20 um to which the sets were placed; the spare check reports it and
+  does not hold it. The used spare flops are on no scan chain, so scan misses the three new registers.
+- Firmware still cannot see the end of the row writes: `LOAD_ACTIVE` can fall before a codeword's last row
+  is in the channel memory, and only `SLOT_LOADED` says that it is complete. The loader's held slot and
+  kept flag have no reset (no port sees it; the loader reloads them while idle).
+- The ECO's proof takes 20 s, but hand-planted faults in the changed logic took eqcheck 1,036 s to find or
+  stayed undecided at its budget (a failure), so a fault there may fail without a trace.
+- CI's lanes ask for up to 20 threads for a few seconds at a time (the sign-off command's own compiles and
+  eqcheck's helpers); under heavy load from other jobs CI takes as long as its share of the machine allows.
 - The channel macros are read twice for each root row, once for each half, which costs macro power but no
   cycles.
 - The layout tool reads the UPF, but not its power-state expressions, and knows no isolation cell in the
@@ -108,35 +127,42 @@ SRAM, power and IR drop among them, is an estimate.
 ## Using it
 
 `make test` is the test command. It runs the model's self-checks, the unit benches of the special-node
-unit, the core and the top, the top-level bench in the four-state simulator, the sign-off bench with line
-and branch coverage at both levels and mutants at the top, and the partition's flow through placement with
-its equivalence proof, early sign-off and floorplan checks (about 25 minutes on a clean checkout).
-`.ci/run` installs what it needs and calls it. `make model` runs the protocol models (outside CI, about 6
-minutes), and `make prove-mutants` the proof behind one surviving mutant (under a minute).
+unit, the core and the top, the top-level bench in the four-state simulator on release 1.1's RTL and on the
+patched RTL of release 1.2, the sign-off bench with line and branch coverage at both levels and mutants at
+the top, the sign-off bench on the patched design, and the partition's flow through placement with its
+equivalence proof, early sign-off and floorplan checks. The parts run side by side in three lanes (about 14
+minutes on a clean checkout); each part's log and status go to `build/ci/`, and `build/ci/summary.txt` ends
+with the count of parts passed and failed. `.ci/run` installs what it needs and calls it. `make model` runs
+the protocol models (outside CI, about 3 minutes), and `make prove-mutants` the proof behind one surviving
+mutant (under a minute).
 
-`make signoff` builds the layouts and signs them off (about two hours, of which each level's whole run
-takes about 40 minutes). It empties both levels' layout folders, rebuilds the partition with its views and
-then the top from the checked-out commit to GDS, runs the sign-off whole on `pdec_core` and then on `pdec`,
-and then every project check (flat timing, clock insertion and skew, summed IR drop, bump points, port
-budgets at the placed and the routed top, floorplan, spare cells, SLVT share, scan shift, four-state
-start-up, isolation and the power-off run). Every step runs
-even after a failure, and the target fails if any step fails. It ends with a line a step, giving the
-verdict and main figure, also written to `build/signoff/summary.txt`. `make signoff-checks` runs the
-project checks alone on the layouts already built. The top's `levels` check needs a whole run of the
-partition on the partition's current GDS, so the partition's run always comes first.
+`make signoff` builds the layouts and signs them off (about two and a half hours, of which each level's
+whole run takes about 40 minutes). It empties the layout folders, rebuilds the partition with its views and
+then release 1.1's top from the checked-out commit to GDS, applies the release 1.2 ECO (`make eco-tree
+eco-synth eco-top`: the patched copy of the RTL, its synthesis as a gate change, and the ECO on the routed
+top), runs the sign-off whole on `pdec_core` and then on the ECO's top (`signoff/pdec_eco.toml`), and then
+every project check on the ECO's top (flat timing, clock insertion and skew, summed IR drop, bump points,
+port budgets at the placed and the routed top, floorplan, spare cells, SLVT share, scan shift, four-state
+start-up, isolation, the power-off run on the ECO's routed netlist, and eqcheck's proof of that netlist
+against the patched RTL). Release 1.1's top gets no sign-off run of its own: the ECO's top supersedes it,
+and its frozen check compares against it. Every step runs even after a failure, and the target fails if
+any step fails. It ends with a line a step, giving the verdict and main figure, also written to
+`build/signoff/summary.txt`. `make signoff-checks` runs the project checks alone on the layouts already
+built. The top's `levels` check needs a whole run of the partition on the partition's current GDS, so the
+partition's run always comes first.
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars to both levels' runs; a release compares its
 figures with `runs/signoff.csv` and records nothing, so a plain `make signoff` writes the record first.
 
 `make views`, after a sign-off, builds the hand-off views under `build/views/` and reads each back (the
-results go to `build/views/readback.txt`): for the top `pdec` and the partition, the merged GDS, the routed
+results go to `build/views/readback.txt`): for the ECO's top `pdec` and the partition, the merged GDS, the routed
 netlist with and without physical cells, SPEF at SS and FF, SDC of the `func` and `shift` modes, the UPF, a
 LEF abstract (signal pins with their layers, obstructions on M1 to M7, supply pins on M8 and M9 under the
 bumps) and Liberty models at SS, TT and FF, each written in a session of its own. `doc/integration.rst`
 describes them for the chip team. None of them is committed.
 
 The `-case` target of each check (for example `make check-scan-case`) shows it failing on a broken input,
-and `make excerpts pictures SIGNOFF_RUNS="pdec_core pdec"` refreshes the report excerpts in `runs/` and the
+and `make excerpts pictures SIGNOFF_RUNS="pdec_core pdec_eco"` refreshes the report excerpts in `runs/` and the
 layout pictures from the new runs.
 
 The project needs the machine's `signoff` command (the sign-off), the four team tools for synthesis,
