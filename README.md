@@ -16,8 +16,10 @@ metal-only ECO of release 1.1's top on its spare cells. Its layouts are those of
 clean clone of `d70cf63` (run 61): it rebuilt both levels of release 1.1 from the frozen sources, applied the
 ECO (`make eco-top`), and gave **SIGNOFF PASS** on whole sign-off runs of `pdec_core` and of the ECO's top
 `pdec_eco`, whose frozen check holds base layers, placement, pins, pin order and outline to release 1.1's
-routed top (0 cells added, removed, moved or resized; 30 nets rerouted). Every project step passed on the
-ECO's top, eqcheck's proof of its routed netlist against the patched RTL among them. The release bars
+routed top (0 cells added, removed, moved or resized; 30 nets rerouted). Its project steps on the ECO's
+top, eqcheck's proof of its routed netlist against the patched RTL among them, run after the two sign-off
+runs; they passed on the same layouts in the trial (run 60), and run 61's verdicts go to
+`runs/release-1.2.rst`. The release bars
 (`signoff run --release`, run 62) and `make views` on run 61's layouts were started after it; their results
 go to `runs/release-1.2.rst`. CI passes on a clean clone (`5c3a817`, 27 minutes beside a whole sign-off run).
 `16f47a4` adds only the sign-off record that run 61 wrote.
