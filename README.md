@@ -11,18 +11,18 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 
 ![placed top level](doc/img/pdec_placed.png)
 
-The 32-lane block is **signed off** as release 1.2 at commit `16f47a4` (`runs/release-1.2.rst`), a
-metal-only ECO of release 1.1's top on its spare cells. Its layouts are those of one `make signoff` on a
-clean clone of `d70cf63` (run 61): it rebuilt both levels of release 1.1 from the frozen sources, applied the
-ECO (`make eco-top`), and gave **SIGNOFF PASS** on whole sign-off runs of `pdec_core` and of the ECO's top
-`pdec_eco`, whose frozen check holds base layers, placement, pins, pin order and outline to release 1.1's
-routed top (0 cells added, removed, moved or resized; 30 nets rerouted). Its project steps on the ECO's
-top, eqcheck's proof of its routed netlist against the patched RTL among them, run after the two sign-off
-runs; they passed on the same layouts in the trial (run 60), and run 61's verdicts go to
-`runs/release-1.2.rst`. The release bars
-(`signoff run --release`, run 62) and `make views` on run 61's layouts were started after it; their results
-go to `runs/release-1.2.rst`. CI passes on a clean clone (`5c3a817`, 27 minutes beside a whole sign-off run).
-`16f47a4` adds only the sign-off record that run 61 wrote.
+The 32-lane block is **signed off** as release 1.2 at commit `16f47a4` (tag `release-1.2`,
+`runs/release-1.2.rst`), a metal-only ECO of release 1.1's top on its spare cells. Its layouts are those of
+one `make signoff` on a clean clone of `d70cf63` (run 61): it rebuilt both levels of release 1.1 from the
+frozen sources (byte for byte as released), applied the ECO (`make eco-top`), and gave **SIGNOFF PASS** on
+whole sign-off runs of `pdec_core` and of the ECO's top `pdec_eco`, whose frozen check holds base layers,
+placement, pins, pin order and outline to release 1.1's routed top (0 cells added, removed, moved or
+resized; 30 nets rerouted). All 24 steps passed, every project check on the ECO's top and eqcheck's proof
+of its routed netlist against the patched RTL among them. The release bars (`signoff run --release`) pass
+on both (run 62), `make views` builds and reads back every hand-off view of the ECO's top, and CI passes on
+a clean clone with an empty HOME. `16f47a4` is `d70cf63` with documents, records, a rule that writes the
+ECO's report excerpt, and the sign-off record that run 61 wrote; later commits change documents and records
+only.
 
 Three releases stand in the history, each buildable from its tag: release 1.0 (`release-1.0`, `699dbe3`,
 `runs/release-1.0.rst`), release 1.1 (`release-1.1`, `0c2a397`, `runs/release-1.1.rst`) and release 1.2
@@ -67,7 +67,7 @@ every figure that involves an SRAM, power and IR drop among them, is an estimate
 | clk_dec insertion / skew | 350 ps / 80 ps over both levels | 247.4 ps / 22.4 ps over 11,257 registers | `make flat-clock` |
 | Utilization, outline | 52%, 1.4:1 | 52.5% flat on the routed top of a 233.82 x 166.86 um core, held by sign-off goals | `scripts/check_floorplan.py`, sign-off `goals` |
 | SLVT share | at most 25% of cells | 6.85% partition, 2.35% top, 5.54% over both levels | `make check-slvt` |
-| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 0.95%; VDD_DEC 0.46% + 1.60% = 2.06%; VSS 0.49% + 1.68% = 2.17% | sign-off `ir`, `make ir-sum` |
+| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 0.945%; VDD_DEC 0.46% + 1.60% = 2.06%; VSS 0.49% + 1.68% = 2.17% | sign-off `ir`, `make ir-sum` |
 | DRC, LVS | clean | pass at both levels (the flow's deck on drawn windows; LVS traces metal to pins) | sign-off `drc`, `lvs` |
 | Cells | about 48,000 (estimate) | 42,321 partition + 13,427 top after synthesis (patched RTL); 47,727 + 19,744 placed | sign-off `size` |
 | Spare cells | about 1% a level, within 20 um | 470 cells in 47 sets (1.0%) in the partition, 231 in 33 (1.2%) at the top, of which release 1.2 uses 11 in three sets; every row within 16.8 and 18.4 um of a set; 58.9 um from a whole set at the top | `make check-spares-core`, `check-spares-top` |
