@@ -107,6 +107,11 @@ Run   Level       Stage reached                        WNS (ps)   TNS (ps)   Hol
 60    pdec_eco    ECO on release 1.1's routed top and   +69.6      0          +18.3      0         0      as run 58           eco.rst
                   its whole sign-off (trial): all but
                   the record pass
+61    both        make signoff on a clean clone of      +36.0      0          +15.4      0         0      as run 58           release-1.2.rst
+                  d70cf63: partition and ECO's top      +69.6                 +18.3
+                  pass, every step passes
+62    both        sign-off --release on run 61's        +36.0      0          +15.4      0         0      n/a                 release-1.2.rst
+                  layouts                               +69.6                 +18.3
 ====  ==========  ===================================  =========  =========  =========  ========  =====  ==================  =================
 
 Runs 2 to 4 placed earlier versions of the node unit; runs 5 to 8 the RTL as integrated for these
@@ -119,7 +124,7 @@ changed, and the last placements before the routed runs 16 and 18 gave +46.3 ps 
 into the quarter kept for detailed routing. Run 16's tree put the partition's registers and SRAMs at 186
 to 217 ps (30.7 ps of skew), and run 18's the top's clk_dec registers and SRAMs at 293 to 328 ps.
 
-Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45, 46, 48 to 53, 56, 58 to 60 give sign-off's own worst setup and hold over its modes
+Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45, 46, 48 to 53, 56, 58 to 62 give sign-off's own worst setup and hold over its modes
 and corners (46 by a run of the electrical and slack checks, at the top; 51 by sign-off's timing checks, partition
 first and top second in each column); the others give the flow's own, on
 the layout tool's extraction. Runs 37 on build the 32-lane block.
