@@ -80,11 +80,11 @@
     "plusargs": [
       "+test=workload",
       "+test=harq",
-      "+test=hold",
-      "+test=reset_dec",
+      "+test=hold,eco_hold",
+      "+test=reset_dec,eco_reset_power",
       "+test=reset_ahb",
       "+test=config",
-      "+test=stream",
+      "+test=stream,eco_queue",
       "+test=sched_error",
       "+test=lengths",
       "+test=power,wake_reset",

@@ -75,6 +75,7 @@ module pdec
   logic [31:0]  cmd_data;
   logic         cmd_ack;
   logic [31:0]  rsp_data;
+  logic         rsp_ok;
   logic         sts_req;
   logic         sts_ack;
   pdec_status_t sts_data;
@@ -106,6 +107,7 @@ module pdec
     .cmd_data      (cmd_data),
     .cmd_ack       (cmd_ack),
     .rsp_data      (rsp_data),
+    .rsp_ok        (rsp_ok),
     .sts_req       (sts_req),
     .sts_data      (sts_data),
     .sts_ack       (sts_ack)
@@ -196,6 +198,9 @@ module pdec
   logic [1:0]   load_kind;
   logic         load_slot;
   logic         load_done;
+  logic         load_last;
+  logic         rows_slot;
+  logic         rows_kept;
   logic         stream_error;
   logic         win_valid;
   logic         win_write;
@@ -223,6 +228,7 @@ module pdec
     .cmd_data          (cmd_data),
     .cmd_ack           (cmd_ack),
     .rsp_data          (rsp_data),
+    .rsp_ok            (rsp_ok),
     .sts_req           (sts_req),
     .sts_data          (sts_data),
     .sts_ack           (sts_ack),
@@ -241,6 +247,9 @@ module pdec
     .load_kind         (load_kind),
     .load_slot         (load_slot),
     .load_done         (load_done),
+    .load_last         (load_last),
+    .rows_slot         (rows_slot),
+    .rows_kept         (rows_kept),
     .stream_error      (stream_error),
     .win_valid         (win_valid),
     .win_write         (win_write),
@@ -276,6 +285,9 @@ module pdec
     .load_kind    (load_kind),
     .load_slot    (load_slot),
     .load_done    (load_done),
+    .load_last    (load_last),
+    .rows_slot    (rows_slot),
+    .rows_kept    (rows_kept),
     .stream_error (stream_error),
     .row_valid    (row_valid),
     .row_macro    (row_macro),

@@ -34,6 +34,7 @@ module pdec_ahb
   output logic [31:0]  cmd_data,
   input  logic         cmd_ack,
   input  logic [31:0]  rsp_data,
+  input  logic         rsp_ok,
 
   // STATUS CHANNEL
   input  logic         sts_req,
@@ -153,6 +154,31 @@ module pdec_ahb
     end
   end
 
+  // COMMAND DATA
+  // A command or window write takes its data in the first cycle of its data phase, and is posted two cycles later
+  // at the earliest. A post needs the internal reset high, which follows hresetn through a two-flop synchroniser,
+  // so the data of any posted command were sampled at an edge that saw hresetn high: nothing driven while
+  // hresetn is low reaches the channel.
+  logic [31:0] cmd_wdata;
+  logic [1:0]  cmd_wait;
+  logic        cmd_ready;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n || (state != ST_CMD)) begin
+      cmd_wait <= 2'd0;
+    end else if (cmd_wait != 2'd2) begin
+      cmd_wait <= cmd_wait + 2'd1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if ((state == ST_CMD) && (cmd_wait == 2'd0)) begin
+      cmd_wdata <= hwdata;
+    end
+  end
+
+  assign cmd_ready = (cmd_wait == 2'd2);
+
   // COMMAND CHECKS
   logic       channel_free;
   logic       busy_view;
@@ -170,8 +196,8 @@ module pdec_ahb
   assign busy_view    = stale_view || sts_copy.start_pending || sts_copy.running;
 
   assign cfg_log2n  = dec_cfg[3:0];
-  assign load_log2n = hwdata[3:0];
-  assign load_kind  = hwdata[5:4];
+  assign load_log2n = cmd_wdata[3:0];
+  assign load_kind  = cmd_wdata[5:4];
 
   // Valid START configurations: plain 6-11, upper half 6-10, extended 7-11.
   always_comb begin
@@ -196,7 +222,7 @@ module pdec_ahb
                       || (ap_is_load && !load_valid)
                       || (ap_window && busy_view);
 
-  assign command_send = (state == ST_CMD) && !command_error && channel_free;
+  assign command_send = (state == ST_CMD) && cmd_ready && rst_n && !command_error && channel_free;
 
   // TRANSFER STATE
   function automatic ahb_state_e classify(input logic [11:0] addr, input logic write, input logic size_ok);
@@ -221,7 +247,9 @@ module pdec_ahb
         state_next = classify(ap_addr, ap_write, ap_size_ok);
       end
       ST_CMD: begin
-        if (command_error) begin
+        if (!cmd_ready) begin
+          state_next = ST_CMD;
+        end else if (command_error) begin
           state_next = ST_ERR1;
         end else if (channel_free && ap_window && !ap_write) begin
           state_next = ST_READ;
@@ -229,9 +257,10 @@ module pdec_ahb
           state_next = ST_ACK;
         end
       end
+      // A read dropped at a clk_dec reset is acknowledged without data and answered with ERROR.
       ST_READ: begin
         if (cmd_ack_sync) begin
-          state_next = ST_RDATA;
+          state_next = rsp_ok ? ST_RDATA : ST_ERR1;
         end
       end
       ST_ERR1: begin
@@ -283,7 +312,7 @@ module pdec_ahb
   always_ff @(posedge hclk) begin
     if (command_send) begin
       cmd_addr <= {ap_addr[11], ap_addr[9:2]};
-      cmd_data <= ap_is_start ? {23'd0, dec_cfg} : hwdata;
+      cmd_data <= ap_is_start ? {23'd0, dec_cfg} : cmd_wdata;
       if (ap_is_start) begin
         cmd_op <= CMD_START;
       end else if (ap_is_load) begin
@@ -302,7 +331,7 @@ module pdec_ahb
   logic [31:0] window_data;
 
   always_ff @(posedge hclk) begin
-    if ((state == ST_READ) && cmd_ack_sync) begin
+    if ((state == ST_READ) && cmd_ack_sync && rsp_ok) begin
       window_data <= rsp_data;
     end
   end
@@ -380,7 +409,7 @@ module pdec_ahb
         irq_enable <= hwdata[IRQ_BITS-1:0];
       end
       if (command_send && ap_is_load) begin
-        load_reg <= {hwdata[8], 2'b00, hwdata[5:0]};
+        load_reg <= {cmd_wdata[8], 2'b00, cmd_wdata[5:0]};
       end
     end
   end

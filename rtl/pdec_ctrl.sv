@@ -12,6 +12,7 @@ module pdec_ctrl
   input  logic [31:0]  cmd_data,
   output logic         cmd_ack,
   output logic [31:0]  rsp_data,
+  output logic         rsp_ok,
 
   // STATUS CHANNEL
   output logic         sts_req,
@@ -38,6 +39,9 @@ module pdec_ctrl
   output logic [1:0]   load_kind,
   output logic         load_slot,
   input  logic         load_done,
+  input  logic         load_last,
+  input  logic         rows_slot,
+  input  logic         rows_kept,
   input  logic         stream_error,
 
   // WINDOWS
@@ -112,6 +116,16 @@ module pdec_ctrl
   always_ff @(posedge clk) begin
     if (cmd_step == 2'd2) begin
       rsp_data <= win_rdata;
+    end
+  end
+
+  // The acknowledge carries whether it answers a window read with data: rsp_ok is set with the acknowledge of a
+  // read that was carried out and cleared with the acknowledge of any other command, or of one dropped at a
+  // clk_dec reset. It changes only while the acknowledge is low, so hclk reads it with the synchronised
+  // acknowledge, whatever the order in which the reset and the acknowledge reach hclk.
+  always_ff @(posedge clk) begin
+    if (!cmd_ack && cmd_req_sync) begin
+      rsp_ok <= rst_n && (cmd_step == 2'd2);
     end
   end
 
@@ -307,8 +321,8 @@ module pdec_ctrl
                        && (cancel_now[0] || head_unstarted || ((queue_kind[0] == KIND_RETX) ? !head_held : head_held));
   assign head_grant     = queue_valid[0] && !granted && !head_refuse && !slot_busy[queue_slot[0]];
 
-  // A refused head stays in the queue until the loader has dropped its codeword.
-  assign queue_pop         = load_done;
+  // The head leaves one cycle after its last beat, kept or dropped; its rows may still be in flight.
+  assign queue_pop         = load_last;
   assign queue_push        = exec_load && (!queue_valid[1] || queue_pop);
   assign queue_full_refuse = exec_load && !queue_push;
 
@@ -344,7 +358,7 @@ module pdec_ctrl
       if (head_grant || head_refuse) begin
         granted  <= 1'b1;
         dropping <= head_refuse;
-      end else if (load_done) begin
+      end else if (load_last) begin
         granted  <= 1'b0;
         dropping <= 1'b0;
       end
@@ -382,7 +396,7 @@ module pdec_ctrl
         end else if (frame_done && (run_slot == 1'(slot))) begin
           slot_busy[slot] <= 1'b0;
         end
-        if (load_done && !dropping && (queue_slot[0] == 1'(slot))) begin
+        if (load_done && rows_kept && (rows_slot == 1'(slot))) begin
           slot_loaded[slot] <= 1'b1;
         end else if (launch && (pending_slot == 1'(slot))) begin
           slot_loaded[slot] <= 1'b0;

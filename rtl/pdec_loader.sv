@@ -17,6 +17,9 @@ module pdec_loader
   input  logic [1:0]   load_kind,
   input  logic         load_slot,
   output logic         load_done,
+  output logic         load_last,   // last beat taken in the cycle before
+  output logic         rows_slot,
+  output logic         rows_kept,
   output logic         stream_error,
 
   // ROW WRITES
@@ -157,13 +160,32 @@ module pdec_loader
     end
   end
 
+  // HELD SLOT
+  // The queue moves on one cycle after the last beat, while rows may still wait on core reads, so the rows
+  // take their slot and the kept flag from registers loaded while the loader is idle.
+  always_ff @(posedge clk) begin
+    if (load_state == LOAD_IDLE) begin
+      rows_slot <= load_slot;
+      rows_kept <= (load_kind != KIND_DROP);
+    end
+  end
+
+  // LAST BEAT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_last <= 1'b0;
+    end else begin
+      load_last <= (load_state == LOAD_STREAM) && take && codeword_end;
+    end
+  end
+
   // ROW OUTPUT
   logic [5:0] head_group;
 
   assign head_group = entry_group[head];
   assign row_valid  = entry_valid[head];
   assign row_macro  = ^head_group;
-  assign row_addr   = {load_slot, head_group[5:1]};
+  assign row_addr   = {rows_slot, head_group[5:1]};
   assign row_data   = entry_data[head];
 
 endmodule

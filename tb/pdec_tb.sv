@@ -96,6 +96,7 @@ module pdec_tb;
   `include "pdec_tb_firmware.sv"
   `include "pdec_tb_flow.sv"
   `include "pdec_tb_runs.sv"
+  `include "pdec_tb_eco.sv"
 
   // clk_dec from the plusarg that sign-off appends
   initial begin

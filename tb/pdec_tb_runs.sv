@@ -629,7 +629,7 @@
 
   // A third load command against the last beat of the active codeword, which is sent
   // later at each step until the command is refused twice. On the way the command
-  // reaches the queue in the cycle that the active codeword's last row is written. A
+  // reaches the queue in the cycle that the active command leaves it. A
   // command written after the last beat was taken finds one command queued and must be
   // taken. One that arrives while both are queued is refused and takes no codeword.
   task automatic load_against_last_beat(input int step_index);
@@ -1594,7 +1594,8 @@
     test_name = run_list[0];
     foreach (run_list[i])
       if (!(run_list[i] inside {"workload", "harq", "hold", "reset_dec", "reset_ahb", "config", "stream",
-                                "sched_error", "lengths", "power", "models", "random", "wake_reset"}))
+                                "sched_error", "lengths", "power", "models", "random", "wake_reset",
+                                "eco_queue", "eco_hold", "eco_reset_power"}))
         fail($sformatf("unknown test %s", run_list[i]));
   end
 

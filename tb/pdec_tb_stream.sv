@@ -29,6 +29,10 @@
     int waited;
     int generation;
     generation = llr_generation;
+
+    // A caller woken by an hclk edge can stand on a clk_dec edge, where the first beat would race the
+    // block's sampling of llr_valid. The first beat is therefore driven just after a clk_dec edge.
+    dec_edge();
     for (int beat = 0; beat < count; beat++) begin
       while (llr_gap_percent > 0 && random_below(100) < llr_gap_percent && generation == llr_generation) begin
         llr_valid <= 1'b0;

@@ -168,7 +168,7 @@ module pdec_core
     .entry_pop     (entry_pop),
     .node_decided  (decided),
     .node_bits     (decided_bits),
-    .node_copied   (zero_valid ? 64'd0 : current_copied),
+    .node_copied   (zero_valid ? next_copied : current_copied),
     .copy_busy     (copy_busy)
   );
 
