@@ -12,9 +12,9 @@ THREADS ?= 8
 .PHONY: all test unit
 all: test
 
-# Unit checks of the model and of each RTL level, and the patched bench in the
-# simulator. make test runs them beside the sign-off bench at both levels and on
-# the patched design and the partition's flow through placement (mk/ci.mk).
-unit: model-check nodes-lint nodes-test core-lint core-sim core-sim-errors core-sim-reset top-check bench-sim eco-bench-sim
+# Unit checks of the model and of each RTL level, and the bench in the simulator.
+# make test runs them beside the sign-off bench at both levels and the
+# partition's flow through placement (mk/ci.mk).
+unit: model-check nodes-lint nodes-test core-lint core-sim core-sim-errors core-sim-reset top-check bench-sim
 
 test: ci

@@ -8,7 +8,7 @@ CI_BUILD := $(BUILD)/ci
 CI_THREADS := 15
 
 # SIGN-OFF RUNS
-# Lock, design, bench and line and branch coverage at both levels of release 1.1, with mutants at the top.
+# Lock, design, bench and line and branch coverage at both levels, with mutants at the top.
 .PHONY: ci-bench-core ci-bench-top
 ci-bench-core:
 	signoff run signoff/pdec_core.toml --only lock,design,bench,coverage -j $(THREADS) --out $(SIGNOFF_BUILD)/pdec_core.ci
@@ -18,19 +18,15 @@ ci-bench-top:
 
 # PARTS
 # Each part's make goals, run in a make of its own with its lane's threads as THREADS and FLOW_THREADS.
-ci_goals_eco-tree := eco-tree
 ci_goals_unit := unit
 ci_goals_bench-core := ci-bench-core
 ci_goals_bench-top := ci-bench-top
-ci_goals_eco-bench := eco-bench
 ci_goals_place-core := tools-present place-core timing-core equiv-core
 ci_goals_floorplan := check-floorplan-core check-floorplan-case
 ci_goals_early-core := early-core
 ci_goals_early-top := early-top
 
-# Parts that read what another part made. The unit checks' patched bench finds the patched tree made, or makes it
-# again and fails with it.
-ci_needs_eco-bench := eco-tree
+# Parts that read what another part made.
 ci_needs_floorplan := place-core
 ci_needs_early-core := place-core
 
@@ -40,9 +36,9 @@ CI_LANES := top core flow
 ci_threads_top := 8
 ci_lane_top := bench-top early-top
 ci_threads_core := 4
-ci_lane_core := bench-core eco-bench
+ci_lane_core := bench-core
 ci_threads_flow := 3
-ci_lane_flow := eco-tree unit place-core floorplan early-core
+ci_lane_flow := unit place-core floorplan early-core
 
 CI_PARTS := $(foreach lane,$(CI_LANES),$(ci_lane_$(lane)))
 ci_status = $(addprefix $(CI_BUILD)/,$(addsuffix .status,$(1)))

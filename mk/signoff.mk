@@ -1,21 +1,17 @@
 # SIGN-OFF
-# make signoff rebuilds both levels of release 1.1 from the commit to GDS, applies the release 1.2 ECO to the top,
-# runs the sign-off whole on the partition and then on the ECO's top, and then every project check, which reads the
-# ECO's top. make signoff-checks runs the checks alone, on the layouts already built. Every step runs whatever the
-# earlier ones gave, each step's log and exit status go to a folder of their own, and the summary at the end gives
-# each step's verdict and main figure. Either target fails if any step fails.
+# make signoff rebuilds both levels from the commit to GDS, runs the sign-off whole on the partition and then on the
+# top, and then every project check. make signoff-checks runs the checks alone, on the layouts already built. Every
+# step runs whatever the earlier ones gave, each step's log and exit status go to a folder of their own, and the
+# summary at the end gives each step's verdict and main figure. Either target fails if any step fails.
 STEPS_BUILD = $(SIGNOFF_BUILD)/steps
 CHECK_STEPS_BUILD = $(SIGNOFF_BUILD)/checks
 STEPS_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
 CHECK_STEPS_SUMMARY = $(SIGNOFF_BUILD)/checks_summary.txt
 
-# Release 1.1's top gets no sign-off run of its own. The ECO's top supersedes it as the delivered layout, and the
-# ECO's frozen check compares that layout with release 1.1's routed top, which build-top remakes from the frozen
-# sources; a whole run on release 1.1's top would judge a layout that is no longer handed over.
-SIGNOFF_STEPS := commit build-core build-top eco-top signoff-core signoff-eco
+SIGNOFF_STEPS := commit build-core build-top signoff-core signoff-top
 SIGNOFF_CHECK_STEPS ?= flat-timing flat-clock ir-sum check-bumps check-budgets-top check-budgets-routed \
   check-floorplan-core check-floorplan-top check-spares-core check-spares-top check-slvt-core check-slvt-top \
-  check-scan-core check-scan-top check-fourstate check-isolation check-poweroff equiv-eco
+  check-scan-core check-scan-top check-fourstate check-isolation check-poweroff equiv-top
 
 # STEPS
 goal_flat-timing := flat-timing
@@ -35,17 +31,15 @@ goal_check-scan-top := check-scan LEVEL=pdec
 goal_check-fourstate := check-fourstate
 goal_check-isolation := check-isolation
 goal_check-poweroff := check-poweroff
-goal_equiv-eco := equiv-eco equiv-top-case
+goal_equiv-top := equiv-top equiv-top-case
 
 run_level_signoff-core := pdec_core
-run_level_signoff-eco := pdec_eco
+run_level_signoff-top := pdec
 
 # The checks judge the layouts as they stand, so the stages that they read are never remade by them; a missing
-# stage fails its check. The same holds for the ECO's tree, netlist and layout.
+# stage fails its check.
 KEEP_LAYOUTS = $(foreach level,pdec_core pdec,-o $(FLOW_BUILD)/$(level)/layout/5_detail.odb \
-  -o $(FLOW_BUILD)/$(level)/layout/10_final.odb) \
-  $(foreach file,$(BUILD)/eco/design.json $(FLOW_BUILD)/pdec_eco/synth/pdec.v \
-  $(addprefix $(FLOW_BUILD)/pdec_eco/layout/10_final.,odb def v spef gds),-o $(file))
+  -o $(FLOW_BUILD)/$(level)/layout/10_final.odb)
 
 # Under make -n every step is printed, and the make steps recurse to print their own commands; nothing is run.
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -86,8 +80,6 @@ failure_commit = $(figure_commit)
 failure_build-core = { grep -m 1 -F '***' $$log || tail -n 1 $$log; } 2> /dev/null
 failure_build-top = $(failure_build-core)
 
-figure_eco-top = sed -nE 's/^change: //p' $(FLOW_BUILD)/pdec_eco/synth/change.txt
-failure_eco-top = $(failure_build-core)
 
 signoff_figures = import json, sys; r = json.load(open(sys.argv[1])); f = r.get("figures", {}); \
   bad = [n for n, c in r.get("checks", {}).items() if c.get("status") in ("fail", "error")]; \
@@ -98,8 +90,8 @@ signoff_figure = echo "$$(grep '^SIGNOFF ' $$log 2> /dev/null | tail -n 1 | grep
   $$($(PYTHON) -c '$(signoff_figures)' $(SIGNOFF_BUILD)/$(run_level_$(1))/report.json 2> /dev/null || echo 'no report')"
 figure_signoff-core = $(call signoff_figure,signoff-core)
 failure_signoff-core = $(figure_signoff-core)
-figure_signoff-eco = $(call signoff_figure,signoff-eco)
-failure_signoff-eco = $(figure_signoff-eco)
+figure_signoff-top = $(call signoff_figure,signoff-top)
+failure_signoff-top = $(figure_signoff-top)
 
 figure_flat-timing = awk '$$3 == "worst" && ($$2 == "setup" || $$2 == "hold") && (!($$2 in worst) || $$4 + 0 < worst[$$2] + 0) \
   { worst[$$2] = $$4; where[$$2] = $$1 } END { if ("setup" in worst) printf "setup %s ps (%s), hold %s ps (%s)\n", \
@@ -138,7 +130,7 @@ figure_check-scan-top = { $(figure_scan); sed -nE 's/^used spare flops of pdec o
 figure_check-fourstate = sed -nE 's/^FOURSTATE (judged .*), fault.*/\1/p' $$log
 figure_check-isolation = sed -nE 's/^(clamps: [^;]*);.*/\1/p' $$log
 figure_check-poweroff = sed -nE 's/^check-poweroff: PASS \((.*)\)/sets \1/p' $$log
-figure_equiv-eco = sed -nE 's/^equiv-eco: //p' $$log | tail -n 1
+figure_equiv-top = sed -nE 's/^equiv-top: //p' $$log | tail -n 1
 failure_check-poweroff = { grep -m 1 '^check-poweroff: FAIL' $$log || $(failure_default); }
 
 # SUMMARY
@@ -162,27 +154,24 @@ commit_command = changed=$$(git status --porcelain --untracked-files=no | wc -l)
 
 # TARGETS
 # The configurations read the layouts under build/, so the whole run only stands with the default BUILD. The
-# levels' flow folders, the ECO's folders, the checks' folders and the runs' folders are emptied first, so that every
+# levels' flow folders, the checks' folders and the runs' folders are emptied first, so that every
 # stage is made again from the files of the commit and no stage or run of an earlier build can be judged.
 .PHONY: signoff signoff-checks
 
-signoff: CHECK_RUNS := FLAT_CORE_RUN=pdec_core FLAT_TOP_RUN=pdec_eco
+signoff: CHECK_RUNS := FLAT_CORE_RUN=pdec_core FLAT_TOP_RUN=pdec
 signoff:
 	@test "$(abspath $(BUILD))" = "$(ROOT)/build" \
 	  || { echo "make signoff runs with the default BUILD, since the sign-off configurations read build/"; exit 1; }
-	rm -rf $(STEPS_BUILD) $(FLOW_BUILD)/pdec_core $(FLOW_BUILD)/pdec $(FLOW_BUILD)/pdec_eco $(BUILD)/eco \
-	  $(CHECKS_BUILD) $(FLAT_BUILD) $(SIGNOFF_BUILD)/pdec_core $(SIGNOFF_BUILD)/pdec $(SIGNOFF_BUILD)/pdec_eco
+	rm -rf $(STEPS_BUILD) $(FLOW_BUILD)/pdec_core $(FLOW_BUILD)/pdec \
+	  $(CHECKS_BUILD) $(FLAT_BUILD) $(SIGNOFF_BUILD)/pdec_core $(SIGNOFF_BUILD)/pdec
 	@mkdir -p $(STEPS_BUILD)
 	$(call step_run,$(STEPS_BUILD),commit,$(commit_command))
 	$(call make_step,$(STEPS_BUILD),build-core,gds-core views-core equiv-core)
 	$(if $(dry_run),+$(MAKE) gds-top,@if [ "$$(cat $(STEPS_BUILD)/build-core.status)" = 0 ]; then \
 	  $(call step_body,$(STEPS_BUILD),build-top,$(MAKE) --no-print-directory gds-top); \
 	  else echo "not run: the partition did not build" | tee $(STEPS_BUILD)/build-top.log; echo 1 > $(STEPS_BUILD)/build-top.status; fi)
-	$(if $(dry_run),+$(MAKE) eco-tree eco-synth eco-top,@if [ "$$(cat $(STEPS_BUILD)/build-top.status)" = 0 ]; then \
-	  $(call step_body,$(STEPS_BUILD),eco-top,$(MAKE) --no-print-directory eco-tree eco-synth eco-top); \
-	  else echo "not run: release 1.1's top did not build" | tee $(STEPS_BUILD)/eco-top.log; echo 1 > $(STEPS_BUILD)/eco-top.status; fi)
 	$(call signoff_step,signoff-core)
-	$(call signoff_step,signoff-eco)
+	$(call signoff_step,signoff-top)
 	$(foreach step,$(SIGNOFF_CHECK_STEPS),$(call check_step,$(STEPS_BUILD),$(step))$(newline))
 	$(call step_summary,$(STEPS_BUILD),$(SIGNOFF_STEPS) $(SIGNOFF_CHECK_STEPS),make signoff,$(STEPS_SUMMARY))
 

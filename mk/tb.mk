@@ -1,6 +1,6 @@
 # TOP-LEVEL TESTBENCH
 # The design's files, the bench, the macro models and the runs come from the design file, as sign-off reads them.
-# TB_DESIGN and TB_BUILD select another design file, such as the ECO's patched copy, and a folder of its own.
+# TB_DESIGN and TB_BUILD select another design file and a folder of its own.
 
 TB_DESIGN ?= design.json
 TB_BUILD ?= $(BUILD)/tb

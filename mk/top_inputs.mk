@@ -1,24 +1,21 @@
 # TOP UNDER CHECK
 # The project's checks of the top and the top's hand-off views read the routed top from TOP_LAYOUT, its sign-off
 # run from TOP_SIGNOFF and its RTL and benches from the design file TOP_DESIGN, whose paths are taken from the
-# project's root. By default that is release 1.2, the metal-only ECO on release 1.1's routed top, with the
-# patched copy of the RTL and benches. Release 1.1's top is checked with
-#   TOP_LAYOUT=$(FLOW_BUILD)/pdec/layout TOP_SIGNOFF=$(SIGNOFF_BUILD)/pdec TOP_DESIGN=design.json
-# The ECO keeps release 1.1's placement, so the placed top stays in $(FLOW_BUILD)/pdec/layout for both.
-TOP_LAYOUT ?= $(FLOW_BUILD)/pdec_eco/layout
-TOP_SIGNOFF ?= $(SIGNOFF_BUILD)/pdec_eco
-TOP_DESIGN ?= $(BUILD)/eco/design.json
+# project's root.
+TOP_LAYOUT ?= $(FLOW_BUILD)/pdec/layout
+TOP_SIGNOFF ?= $(SIGNOFF_BUILD)/pdec
+TOP_DESIGN ?= design.json
 
 # The rest follows from those three. The sign-off configuration is named as its run folder is, and names the
-# top's synthesized netlist (for the ECO, the patched RTL synthesized again).
+# top's synthesized netlist.
 TOP_NAME = $(notdir $(patsubst %/,%,$(dir $(TOP_LAYOUT))))
 TOP_CONFIG ?= signoff/$(notdir $(TOP_SIGNOFF)).toml
 TOP_SYNTH ?= $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["synth"])' \
   $(TOP_CONFIG) 2> /dev/null)
 TOP_CHECKS = $(CHECKS_BUILD)/$(TOP_NAME)
 
-# Spare cells that the change uses; release 1.1's top uses none.
-TOP_USED_SPARES ?= $(if $(filter $(abspath $(FLOW_BUILD)/pdec/layout),$(abspath $(TOP_LAYOUT))),,eco/spares.tsv)
+# Spare cells that a metal-only change has taken, listed as the spares check reads them; none at this release.
+TOP_USED_SPARES ?=
 
 # The layout folder of a level, the top's being TOP_LAYOUT, and the flow's settings of the level with that folder.
 level_layout = $(if $(filter pdec,$(1)),$(TOP_LAYOUT),$(FLOW_BUILD)/$(1)/layout)

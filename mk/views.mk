@@ -2,8 +2,8 @@
 # The top as a hard block, with the partition's views beside it, under $(VIEWS): GDS, netlists with and without
 # physical cells, SPEF at SS and FF, SDC of each mode and the UPF of both levels; the top's abstract and one
 # timing model a corner. The layout tool's sessions are in the tools' include; each view is then read back. The
-# top's views come from the routed top and sign-off run that mk/top_inputs.mk names, by default the metal-only
-# ECO's, and the partition's from its own routed layout and run.
+# top's views come from the routed top and sign-off run that mk/top_inputs.mk names, and the partition's from its
+# own routed layout and run.
 views_runs = $(if $(filter pdec,$(1)),$(TOP_SIGNOFF),$(SIGNOFF_BUILD)/$(1))
 
 # The rules of each level's views, made once mk/top_inputs.mk has named the top's layout folder.

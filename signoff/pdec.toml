@@ -13,6 +13,10 @@ gds = "build/flow/pdec/layout/10_final.gds"
 # 64x64 register file (two clock pins, 5.4 mW) already exceed 1 mW and need nothing.
 [power]
 macro_mw.fakeram7_64x256 = 0.23
+# Activity of the workload's back-to-back decodes while the next codeword streams in, between the times that it
+# prints; power-up, wake and the map writes before them are left out.
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # Bumps at 50 um pitch for each rail, in columns from x = 22.5 um, so that the west band and the 27.6 um east band
 # beside the partition each hold a column: VDD and VDD_DEC in rows from y = 35 um (VDD_DEC where the pad's centre

@@ -54,3 +54,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # 5.4 mW) needs nothing.
 [power]
 macro_mw.fakeram7_64x256 = 0.23
+# Activity of the workload's back-to-back decodes while the next codeword streams in, between the times that it
+# prints; power-up, wake and the map writes before them are left out.
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

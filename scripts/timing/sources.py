@@ -14,8 +14,8 @@ def load_report(run):
         return None
 
 
-# Runs of one configuration that ran every check, newest first: its default folder (signoff/pdec_eco) and the
-# folders named after it (signoff/pdec_eco.*), whose reports carry the configuration's name.
+# Runs of one configuration that ran every check, newest first: its default folder (signoff/pdec) and the
+# folders named after it (signoff/pdec.*), whose reports carry the configuration's name.
 def whole_runs(base):
     base = Path(base)
     found = []
