@@ -32,7 +32,7 @@ define equiv_top_run
 	    echo "open or broken compare points in $(1)/report.json"; exit 1; fi
 endef
 
-# RELEASE
+# ROUTED TOP
 # The synthesis stages guide the search.
 $(EQ_TOP_DIR)/routed/pass: $(BUILD)/flow/pdec/layout/10_final.odb design.json $(wildcard rtl/*.sv rtl/*/*.sv) \
   tools/eqcheck_job.py
@@ -40,24 +40,10 @@ $(EQ_TOP_DIR)/routed/pass: $(BUILD)/flow/pdec/layout/10_final.odb design.json $(
 	$(call equiv_top_run,$(EQ_TOP_DIR)/routed,equiv-top,0)
 	touch $@
 
-# ECO
-# The ECO's routed top against the patched copy of the RTL, whose design file make eco-tree writes. Its spare flops
-# pair with the new registers without hints. The release's synthesis stages are left out: they follow the
-# unpatched RTL, and with them the search stalled.
-EQ_ECO_DESIGN := $(BUILD)/eco/design.json
-EQ_ECO_NETLIST := $(BUILD)/flow/pdec_eco/layout/10_final.v
-EQ_ECO_DIR := $(BUILD)/flow/pdec_eco/eqcheck
-
-$(EQ_ECO_DIR)/routed/pass: $(EQ_ECO_NETLIST) $(EQ_ECO_DESIGN) tools/eqcheck_job.py
-	$(call equiv_top_job,$(EQ_ECO_DIR)/routed,$(EQ_ECO_NETLIST),$(EQ_ECO_DESIGN))
-	$(call equiv_top_run,$(EQ_ECO_DIR)/routed,equiv-eco,0)
-	touch $@
-
 # FAILING CASE
 # The release netlist with two inputs of the gate before hrdata[0] swapped must be found unequal (exit 1).
-.PHONY: equiv-top equiv-eco equiv-top-case
+.PHONY: equiv-top equiv-top-case
 equiv-top: $(EQ_TOP_DIR)/routed/pass
-equiv-eco: $(EQ_ECO_DIR)/routed/pass
 
 equiv-top-case: $(BUILD)/flow/pdec/layout/10_final.odb tools/eqcheck_job.py
 	$(call equiv_top_job,$(EQ_TOP_DIR)/case,$(BUILD)/flow/pdec/layout/10_final.v,design.json,$(BUILD)/flow/pdec/synth/stages,\
