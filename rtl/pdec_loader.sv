@@ -60,11 +60,14 @@ module pdec_loader
   assign beat_group = base_group + 6'(beat[7:2]);
 
   // BEAT INTAKE
+  // The ready flop is gated by the reset as well, so that no beat is taken at the edge at which the reset acts.
+  logic ready_q;
   logic take;
   logic store;
   logic codeword_end;
   logic row_end;
 
+  assign llr_ready    = ready_q && rst_n;
   assign take         = llr_valid && llr_ready;
   assign store        = take && (load_kind != KIND_DROP);
   assign codeword_end = (beat == last_beat) || llr_last;
@@ -139,7 +142,7 @@ module pdec_loader
       entry_valid  <= '0;
       head         <= 1'b0;
       tail         <= 1'b0;
-      llr_ready    <= 1'b0;
+      ready_q      <= 1'b0;
       stream_error <= 1'b0;
     end else begin
       load_state  <= load_state_next;
@@ -155,7 +158,7 @@ module pdec_loader
       if (row_valid && row_accept) begin
         head <= !head;
       end
-      llr_ready    <= (load_state_next == LOAD_STREAM) && (entry_valid_next != 2'b11);
+      ready_q      <= (load_state_next == LOAD_STREAM) && (entry_valid_next != 2'b11);
       stream_error <= take && (llr_last != (beat == last_beat));
     end
   end
