@@ -335,13 +335,20 @@ node, on the first of these:
   node, a 385th PC-frozen bit, or a 513th copied bit.
 
 Nodes with ``s > 6`` are RATE0 without PC-frozen bits, and their
-positions' types are not read. For a node with ``s <= 6`` the core reads
-the types of its positions. When the node is decided, its type-2 bits are
-written to the copy store, the ``r``-th copied bit in SC order at rank
-``r``. Its type-3 bits take their values from the store before the node
-starts, and the node mask marks the output bits by the rule above. After a schedule
-error, the nodes decided before the offending node stand, and the model
-reports the index of the offending word.
+positions' types are not read. For a node with ``s <= 6``, RATE0 included,
+the core reads the types of its positions. The store's values for its
+type-3 bits enter ``pc`` before the node starts. When the node is decided,
+its type-2 bits are written to the copy store, the ``r``-th copied bit in SC
+order at rank ``r``, and the node mask marks the output bits by the rule
+above. After a schedule error, the nodes decided before the offending node
+stand, and the model reports the index of the offending word.
+
+The node's type code is not checked against the types of its positions.
+The node is decided by the rule of its type code, and every output bit,
+type 3 included, is the bit that the node decided. A RATE1 or REP node
+over a type-3 position therefore outputs a bit decided from LLRs, not
+``copy_store[r]``, and the copy store takes the decided value of each
+type-2 bit.
 
 Reference model
 ---------------

@@ -12,34 +12,8 @@ needs.
 
 Figures that come from a run of the layouts are collected in the last
 section, each with its run, so that they can be replaced when the layouts
-change. The current ones are from the layouts of release 1.2, which is
-built at 32 lanes (*pdec specification*, section Lane count).
-
-Release 1.2
------------
-
-Release 1.2 is a metal-only ECO of release 1.1's top, which the block's
-flow rebuilds from the frozen sources and then changes on its spare cells
-(``make eco-top``, *Release 1.2 ECO* in runs/). For the chip team:
-
-- The base layers, every cell and its place, the pins, their order and the
-  outline are those of release 1.1, which sign-off's frozen check holds.
-  Only metal and vias on M1 to M7 differ, over 30 nets in the north-west
-  band of the top. The partition is unchanged, GDS included.
-- The abstract, the port list and the supply pins are unchanged. The
-  netlist gains no cell: 11 spare cells of sets 22, 25 and 26 join the
-  logic, and three spare flops become sinks of ``clk_dec`` leaf nets.
-- The load queue frees its entry one cycle after a codeword's last beat, so
-  a third load command written after that beat is always queued
-  (*pdec interface*, section Load command and LLR stream). ``LOAD_ACTIVE``
-  can now fall before the codeword's last row is in the channel memory, and
-  only ``SLOT_LOADED`` says that a codeword is complete. Firmware that
-  waited for ``LOAD_ACTIVE`` to fall before its third command may write it
-  once the last beat has been sent.
-- The three new registers are not on any scan chain (see Test), so the
-  chains are as before.
-- Timing views, SPEF, SDC and the netlists are written again from the ECO's
-  layout; the figures in the last section are theirs.
+change. The block is built at 32 lanes (*pdec specification*, section Lane
+count).
 
 Views
 -----
@@ -72,9 +46,8 @@ netlist instantiates ``pdec_core`` as a cell, and ``pdec_core.v`` fills it.
 The kit gives one set of extraction rules, so the SS and FF parasitics are
 the same extraction under two names. They come from OpenROAD's extractor
 reading the DEF, as sign-off extracts them. The layout tool's own extraction
-and report gave the top a worst setup of +59.4 ps on the release's routes,
-for which sign-off's gives +69.6 ps (release 1.0: +97.9 against +104.0
-ps), so we do not hand its parasitics over.
+and report gave the top a worst setup of +59.4 ps on run 61's routes, for
+which sign-off's gives +69.6 ps, so we do not hand its parasitics over.
 
 The SDC of each mode is written out by the layout tool from
 ``constraints/pdec_func.sdc`` and ``constraints/pdec_shift.sdc``. Those files
@@ -208,14 +181,14 @@ Resets
 ------
 
 Both resets are active low, asynchronous at the pin and synchronised inside,
-each by its own clock. Every flip-flop then resets synchronously.
+each by its own clock. Every flip-flop with a reset then takes it synchronously.
 
 - At power-up both pins must be low together for at least 16 ``hclk``
   cycles with both clocks running.
 - A ``rst_dec_n`` low pulse must last at least two ``clk_dec`` cycles,
   because the core follows the pin directly while the rest of the clk_dec
   logic follows it through the synchroniser. The internal reset then lasts
-  at least 9 cycles.
+  at least 10 cycles.
 - ``clk_dec`` must run when ``rst_dec_n`` is released, or the command
   channel waits for it.
 
@@ -262,18 +235,20 @@ Sleep and wake. ``pwr_sleep_req`` and ``pwr_sleep_ack`` are on hclk and form
 a four-phase handshake with the power controller.
 
 1. The controller raises ``pwr_sleep_req``.
-2. The block launches no new decode. A running decode finishes. The loader
-   and the output stream go on.
+2. The block launches no new decode. The core makes the last decision of a
+   running decode. The loader and the output stream go on.
 3. The sequencer sets the clamps, asserts the core reset one ``clk_dec``
    cycle later and stops the core clock two cycles after that.
-4. ``pwr_sleep_ack`` rises 3 to 4 ``hclk`` cycles later. Only then may
+4. One ``clk_dec`` cycle later the sequencer sets its acknowledge, and
+   ``pwr_sleep_ack`` rises 1 to 2 ``hclk`` cycles after that. Only then may
    VDD_DEC be removed.
 5. To wake, the controller restores VDD_DEC and then drops
    ``pwr_sleep_req``.
 6. The core clock starts with the core reset held for 6 ``clk_dec`` cycles.
    One cycle after the reset ends the clamps open, and one cycle later the
    block is awake.
-7. ``pwr_sleep_ack`` falls 3 to 4 ``hclk`` cycles later.
+7. The acknowledge is cleared as the block becomes awake, and
+   ``pwr_sleep_ack`` falls 1 to 2 ``hclk`` cycles later.
 
 The request's level counts, not its edge. While asleep the acknowledge stays
 high until a whole wake has run, whatever either reset does alone. A
@@ -319,9 +294,6 @@ chain         clock      rail                      flops
   mode. VDD_DEC must be on in test.
 - Shift runs at 100 MHz on both clocks, each chain on its own clock.
   ``scan_in`` and ``scan_out`` have 2 ns budgets in shift mode.
-- The three registers of release 1.2 sit in spare flops whose scan pins
-  stay tied, so they are on no chain, and scan does not observe them or the
-  few gates that only they read.
 - A chain of odd length gives its data inverted at ``scan_out``, because
   each flop inverts. The scan check's record (*Project checks*, scan shift)
   gives each chain's length and polarity.
@@ -339,10 +311,7 @@ every output is open. The cells are named ``spare_<set>_<kind><n>``, so the
 routed netlist and DEF give each one's place, and the layout pictures show
 them in orange. No spare flop is on a scan chain. A fix that uses one keeps
 its ``SE`` tied low and takes its clock from a nearby leaf of the tree of
-the same clock. Release 1.2 uses 11 cells of three top sets
-(``eco/spares.tsv``), shown in green in the layout picture; 220 cells stay
-free at the top, all 470 in the partition. The counts are in the last
-section.
+the same clock. The counts are in the last section.
 
 Firmware
 --------
@@ -389,11 +358,10 @@ rest on the SRAM views.
 Figures and their runs
 ----------------------
 
-Run 61 is ``make signoff`` on a clean clone of ``d70cf63``, which built both
-levels of release 1.1, applied the ECO and gave SIGNOFF PASS on the
-partition and on the ECO's top (*Release 1.2*). The views run is ``make
-views`` on its layouts, after it. The reload run is ``make reload-rate`` at
-the content of ``8acb483``, whose window path release 1.2 does not change.
+Run 61 is ``make signoff`` on a clean clone of ``d70cf63``, which gave
+SIGNOFF PASS on the partition and on the top. The views run is ``make
+views`` on its layouts, after it. Both are layouts of an earlier RTL, and
+their figures stand until the current RTL has been laid out. The reload run is ``make reload-rate`` at the content of ``5b7fd44``.
 
 ==========================================  ====================================================  =================
 figure                                      value                                                 run
@@ -413,8 +381,7 @@ worst hold at SS, top and partition         +51.9 ps and +31.0 ps (sign-off +51.
 slow model against the netlist              988 arcs, at most 0.2 ps optimistic, median +0.1 to   views run
                                             +0.4 ps pessimistic, at most 15.7 ps pessimistic
 clk_dec at the port registers               210.9 to 229.9 ps late (mean 224.2), 182.4 ps         views run
-                                            earliest, over 764 registers (the ECO's
-                                            ``load_last`` flop joins them)
+                                            earliest, over 764 registers
 clk_dec skew at the port registers          19.0 ps (late arrivals)                               views run
 hclk at the port registers                  53.0 to 55.5 ps late, skew 2.5 ps, 106 registers      views run
 clk_dec at the partition's clock pin        49.3 ps late, 42.4 ps early                           views run
@@ -428,11 +395,10 @@ static IR drop at the workload's power      VDD 0.95%, VDD_DEC 0.46% + 1.60%, VS
 clamps on partition outputs                 172 of 172                                            isolation check,
                                                                                                   run 61
 scan chains 0 to 7                          1,099 to 1,100 flops                                  scan check, run 61
-scan chains 8 to 10, 11                     819, 819, 819 and 314 flops; 3 used spare flops off   scan check, run 61
-                                            the chains
+scan chains 8 to 10, 11                     819, 819, 819 and 314 flops                           scan check, run 61
 spare cells                                 47 sets, 470 cells in the partition; 33 sets, 231     spare check,
-                                            cells at the top, of which 11 are used (220 free)     run 61
-window writes                               7.36 ``hclk`` cycles a word, 512 words in 9.4 us      reload run
+                                            cells at the top                                      run 61
+window writes                               7.37 ``hclk`` cycles a word, 512 words in 9.4 us      reload run
 ==========================================  ====================================================  =================
 
 The flat clock, IR, isolation and scan figures are recorded in *Flat

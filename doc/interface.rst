@@ -179,8 +179,9 @@ Ports
 
 All inputs are sampled by flip-flops of their clock. Every output comes
 from a flip-flop, except ``hrdata``, which is a multiplexer of hclk
-flip-flops selected by the registered address, and ``dec_last`` and
-``dec_crc_ok``, which are gated by ``dec_valid``.
+flip-flops selected by the registered address, ``llr_ready`` and
+``dec_valid``, which are gated by the internal clk_dec reset, and
+``dec_last`` and ``dec_crc_ok``, which are gated by ``dec_valid``.
 
 Clocks and resets
 -----------------
@@ -194,22 +195,23 @@ synchronisers, and the data that travels with a request is held stable until
 the other side has acknowledged it.
 
 Each reset pin goes through a two-stage synchroniser of its own clock, and
-every flip-flop then resets synchronously. Counting the first rising edge
-that samples the pin's new level as edge 1:
+every flip-flop with a reset takes it synchronously. Counting the first
+rising edge that samples the pin's new level as edge 1:
 
-- the hclk logic is in reset from edge 3 after ``hresetn`` falls and out of
-  reset from edge 3 after it rises;
-- the clk_dec logic is in reset from edge 4 after ``rst_dec_n`` falls and
-  out of reset from edge 12 after it rises. The release is stretched so that
-  even a one-cycle pulse gives an internal reset of at least 9 cycles, which
-  the hclk side always sees.
+- the hclk logic takes its reset values at edge 3 after ``hresetn`` falls,
+  and edge 3 after it rises is the first at which it runs;
+- the clk_dec logic of the top (loader, decoder control, gather and output
+  units, power sequencer) takes its reset values at edge 3 after
+  ``rst_dec_n`` falls, and edge 12 after it rises is the first at which it
+  runs. The release is stretched so that even a one-cycle pulse gives an
+  internal reset of at least 10 cycles, which the hclk side always sees.
 
 The core's own reset also follows the ``rst_dec_n`` pin directly, so the
-core is held in reset from the first edge that samples the pin low, before
-the synchronised reset reaches the rest of the clk_dec logic. Its release
-stays synchronous. A low pulse on ``rst_dec_n`` must therefore last at least
-two ``clk_dec`` cycles: a shorter one could reset the core without the rest
-of the clk_dec logic.
+core takes its reset at edge 1, two edges before the rest of the clk_dec
+logic. Its release stays synchronous and comes from the power sequencer at
+the wake that follows the internal reset. A low pulse on ``rst_dec_n`` must
+therefore last at least two ``clk_dec`` cycles: a shorter one could reset
+the core without the rest of the clk_dec logic.
 
 At power-up both reset pins must be low together for at least 16 ``hclk``
 cycles with both clocks running. A reset of one domain alone is allowed at
@@ -226,26 +228,39 @@ any time and does the following.
        ASLEEP), and it wakes again by itself if ``pwr_sleep_req`` is low. The loader drops its load
        commands, any partial codeword and any rows not yet written into the channel memory. Slot
        bookkeeping is cleared: no slot is loaded or held. Both halves of the decoded-bit buffer are
-       freed and frames not yet sent are lost. ``llr_ready`` and
-       ``dec_valid`` are low from edge 4 after the pin falls to edge 12 after it rises, and a ``dec_*``
-       beat on offer is withdrawn. A command that is in the hclk-to-clk_dec channel when the reset
-       arrives is dropped (a window write may or may not have been written).
+       freed and frames not yet sent are lost. ``llr_ready`` and ``dec_valid`` fall with the internal
+       reset, after edge 2, so either stream takes a beat at edge 2 at the latest, and a ``dec_*`` beat
+       on offer is otherwise withdrawn. A command that clk_dec has not carried out when the reset
+       arrives is dropped (a window write may or may not have been written). A window read in the
+       channel is answered with OKAY and its word if clk_dec carried it out before the reset, and with
+       ERROR if the reset dropped it.
        The contents of the channel, schedule and bit-type memories are kept. The reset never clears the
        acknowledge: ``pwr_sleep_ack`` stays high if it was high, rises if the request is high, and
        otherwise stays low. A wake cut short by the reset runs again in full after it, and
        ``pwr_sleep_ack`` falls only at the end of that wake. The hclk side sets ``IRQ_STATUS.DEC_RESET``,
-       shows ``STATUS.DEC_RESET`` = 1 and answers commands and window accesses with ERROR while it sees
-       the clk_dec domain in reset.
+       shows ``STATUS.DEC_RESET`` = 1 and answers with ERROR every command and window access that it
+       checks while it sees the clk_dec domain in reset. The copied ``STATUS`` bits (15:2), ``RESULT``,
+       ``DEC_CYCLES`` and ``FRAMES`` keep the last status copy taken before the reset, and ``BUSY``
+       follows them, until the first copy after the reset. That copy arrives 1 to 2 ``hclk`` cycles
+       after ``STATUS.DEC_RESET`` falls and shows the reset state: ``POWER`` = ASLEEP, every other copied
+       bit 0, and ``RESULT``, ``DEC_CYCLES`` and ``FRAMES`` 0. In those cycles ``STATUS`` can read
+       ``DEC_RESET`` = 0 with the state from before the reset.
    * - ``hresetn`` alone
      - The hclk registers take their reset values: ``DEC_CFG``, ``LOAD``, ``IRQ_ENABLE`` and
-       ``IRQ_STATUS`` are 0, ``irq`` is 0. The copy of the decoder status is invalid, so ``STATUS.BUSY``
-       and ``STATUS.STALE`` read 1 until a status copy from clk_dec has arrived (within about 40 ns).
-       A command or window write already put into the command channel is kept and completes in
-       clk_dec: its held address, data and request are not reset. One whose data phase is still in its
-       wait states when the internal reset takes effect is dropped. Decodes, loads, the two streams,
-       slot holding and the power sequence carry on untouched. ``pwr_sleep_ack`` and
-       the capture of ``pwr_sleep_req`` are not reset and keep following their inputs, so the
-       acknowledge changes only as the sequence does.
+       ``IRQ_STATUS`` are 0, ``irq`` is 0. The status copy is invalid, so ``RESULT``, ``DEC_CYCLES``
+       and ``FRAMES`` read 0, and ``STATUS`` as its table gives, until the first status copy. That
+       copy's data shows with ``STATUS.STALE`` and ``BUSY`` still 1. ``STALE``, and with it ``BUSY``,
+       falls with the second status copy that arrives after the reset and after the acknowledge of any
+       command that was in the command channel at the reset. It falls at most 30 ns (12 ``hclk``
+       cycles) after the first ``hclk`` edge that samples ``hresetn`` high. Counting the first edge
+       that samples ``hresetn`` low as edge 1, a command or window access that enters the command
+       channel at edge 1 or 2 is carried out in clk_dec, a write with the ``hwdata`` of its data
+       phase's first cycle, which was sampled while ``hresetn`` was high. The channel's held address,
+       data and request are not reset. The internal reset acts from edge 3, and from then on nothing
+       enters the channel, so an access still in its wait states is dropped. Decodes, loads, the two
+       streams, slot holding and the power sequence carry on untouched. ``pwr_sleep_ack`` and the
+       capture of ``pwr_sleep_req`` are not reset and keep following their inputs, so the acknowledge
+       changes only as the sequence does.
    * - both
      - Everything above, and the command channel is cleared: a command in it is dropped. The acknowledge
        is loaded from the synchronised request, as at power-up, for as long as the clk_dec domain is in
@@ -264,7 +279,7 @@ No port takes a transfer while the logic behind it is in reset:
   therefore served normally, with two or three more wait states. This needs a low pulse on ``hresetn`` of
   at least two ``hclk`` cycles: after a one-cycle pulse the internal reset begins only after the pin has
   risen, and a write taken in the first cycle after it is lost.
-- Commands and window accesses get ERROR while ``STATUS.DEC_RESET`` is 1. That bit falls two or three
+- Commands and window accesses checked while ``STATUS.DEC_RESET`` is 1 get ERROR. That bit falls 1 to 2
   ``hclk`` cycles after the internal clk_dec reset ends, at most about 19 ns after ``rst_dec_n`` is
   sampled high.
 - The power handshake is level based. Its hclk flip-flops are never reset and a reset of one domain alone
@@ -276,7 +291,7 @@ Register map
 Every register is 32 bits wide and word aligned. Bits not listed read 0 and
 ignore writes. Reads and writes of simple registers complete without wait
 states. Commands (``START``, ``LOAD``, ``RELEASE``) and window accesses get
-at least one wait state (see Command channel).
+at least three wait states (see Command channel).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -313,7 +328,7 @@ at least one wait state (see Command channel).
    * - 0x018
      - ``LOAD``
      - RW
-     - a write sends a load command; a read returns the last value written
+     - a write sends a load command, and a read returns the last value written with an OKAY response
    * - 0x01C
      - ``RELEASE``
      - WO
@@ -355,7 +370,9 @@ misaligned address get an ERROR response.
      - a START is pending or a decode is running, or the status is stale; window accesses get ERROR while it is 1
    * - 1
      - ``STALE``
-     - 1 after the hclk reset until the first status copy, and after each command until a status copy taken after that command has arrived
+     - 1 after each command until the second status copy after the command's acknowledge, and after
+       the hclk reset until the second status copy after it, or after the acknowledge of a command
+       that was then in the channel
    * - 2
      - ``START_PENDING``
      - a START has been accepted and waits for its launch conditions
@@ -378,7 +395,8 @@ misaligned address get an ERROR response.
    * - 11:10
      - ``SLOT_BUSY``
      - bit t: slot t is accepted for a codeword (waiting for or taking its stream, or with rows still
-       being written), holds a loaded codeword, or is being decoded
+       being written), holds a loaded codeword, or is being decoded. A held slot is not busy until
+       its retransmission command is accepted
    * - 12
      - ``LOAD_ACTIVE``
      - the queue holds a load command whose last beat has not been taken (waiting for its slot or for
@@ -397,7 +415,8 @@ misaligned address get an ERROR response.
      - the hclk side sees the clk_dec domain in reset
 
 Bits 16 and 17 are hclk state and always current. The other bits come from
-the last status copy, which is refreshed continuously, about every 20 ns.
+the last status copy, which is refreshed continuously, every 6 to 8 ``hclk``
+cycles.
 ``STATUS.BUSY`` is forced to 1 while ``STALE`` is 1, so firmware that writes
 START and then reads ``STATUS`` never sees ``BUSY`` = 0 for a decode it has
 just started.
@@ -523,7 +542,7 @@ firmware keeps them consistent as the table shows.
 A write with an out-of-range ``LOG2N`` or ``KIND`` = 3 gets an ERROR
 response and sends nothing.
 
-.. list-table:: ``RESULT`` (0x020), reset value 0
+.. list-table:: ``RESULT`` (0x020)
    :header-rows: 1
    :widths: 10 12 78
 
@@ -549,19 +568,20 @@ response and sends nothing.
      - ``HARQ``
      - the frame was an extended decode
 
-``DEC_CYCLES`` (0x024, bits 15:0, reset 0) holds, for the last finished
+``DEC_CYCLES`` (0x024, bits 15:0) holds, for the last finished
 decode, the number of ``clk_dec`` cycles from the cycle in which the core
 start pulse is high to the cycle in which the frame's last word is written
 into the decoded-bit buffer (the difference of the two cycle numbers). It
 saturates at 65,535. The testbench prints it as ``FIGURE decode_cycles N``.
 
-``FRAMES`` (0x028, reset 0) holds in bits 15:0 the number of finished decodes
+``FRAMES`` (0x028) holds in bits 15:0 the number of finished decodes
 and in bits 31:16 the number of frames whose last beat has been taken, both
 modulo 2^16.
 
 ``RESULT``, ``DEC_CYCLES`` and ``FRAMES`` come from the status copy and are
-consistent with each other: they change together, when ``IRQ_STATUS.DONE``
-is set.
+consistent with each other. They change together, when ``IRQ_STATUS.DONE``
+is set. ``rst_dec_n`` clears all three from the first status copy after the
+reset. After ``hresetn`` they read 0 until the first status copy.
 
 Command channel
 ---------------
@@ -571,24 +591,32 @@ clk_dec through one command channel, in the order of their AHB transfers. The
 channel holds one command. Its request is a four-phase handshake: hclk raises
 the request with the command held beside it, clk_dec carries the command out
 and raises its acknowledge, hclk drops the request, clk_dec drops the
-acknowledge. One command takes about 7 ``hclk`` cycles from request to idle.
+acknowledge. The channel takes the next command 7 or 8 ``hclk`` cycles after
+the previous one entered it.
 
-- The data phase of a command or window access always starts with one wait
-  state, in which the slave checks the access against its state after the
-  previous transfer has completed.
-- If the channel is busy, further wait states follow until it is idle. A
-  write is then posted: the slave puts it into the channel and completes the
-  transfer with OKAY.
-- A window read holds the transfer in wait states until clk_dec returns the
-  data, about 6 ``hclk`` cycles.
-- While ``STATUS.DEC_RESET`` is 1 every command and window access gets ERROR
-  instead of waiting, so the bus is never held by a clk_dec domain in reset.
-  The clk_dec clock must run while its reset is released; otherwise the
-  channel waits for it.
+- The slave takes ``hwdata`` in the first cycle of the data phase (after an
+  hclk reset, in the first cycle after the internal reset has ended), and
+  checks the access at the end of the third wait state against its state
+  after the previous transfer has completed.
+- A write that passes the check enters the channel at that edge if the
+  channel is idle, and the transfer completes with OKAY in the next cycle.
+  With an idle channel the data phase is therefore 4 ``hclk`` cycles (3 wait
+  states). With a busy channel wait states go on, and the check is repeated,
+  until the channel is idle.
+- An access that fails the check gets the two-cycle ERROR response after
+  its wait states.
+- A window read enters the channel in the same way and then waits for the
+  acknowledge, which carries a flag that says whether clk_dec carried the
+  read out. The transfer completes with OKAY and the word, or with ERROR
+  for a read that a clk_dec reset dropped. With an idle channel a window
+  read gets 7 or 8 wait states.
+- While ``STATUS.DEC_RESET`` is 1 every command and window access fails the
+  check, so the bus is never held by a clk_dec domain in reset. The clk_dec
+  clock must run while its reset is released, or the channel waits for it.
 
-Back-to-back window writes therefore run at about one word every 7 ``hclk``
-cycles: reloading the whole schedule and bit-type map (512 words) takes
-about 9 us.
+Back-to-back window writes therefore run at about one word every 7.4
+``hclk`` cycles, and reloading the whole schedule and bit-type map (512
+words) takes about 9.4 us.
 
 Load command and LLR stream
 ---------------------------
@@ -701,16 +729,11 @@ at most two load commands whose last beats have not been sent, and may write
 the next one as soon as a last beat has been sent. ``LOAD_ACTIVE`` and
 ``LOAD_QUEUED`` show the queue.
 
-Release 1.1 took the active command out of the queue only when the last row
-of its codeword had been written. A third command written between the last
-beat and the last row was refused and not queued, and the codeword that
-followed on the stream went to the next command written. Firmware could not
-see that window.
-
 Beats are taken on each ``clk_dec`` edge with ``llr_valid`` and ``llr_ready``
 both high. ``llr_ready`` may be high without ``llr_valid`` and may fall at
 any time (the row buffer is full, or the rows of the previous codeword are
-still being written). The loader turns an LLR of -128 into -127.
+still being written). The source may drop ``llr_valid`` before its beat has
+been taken. The loader turns an LLR of -128 into -127.
 
 The codeword ends with beat N/8 - 1, whether ``llr_last`` is high on it or
 not. If ``llr_last`` is missing there, ``STREAM_ERR`` is set. If
@@ -785,18 +808,23 @@ The decoded-bit buffer holds two frames, one in each half of 64 words. The
 gather unit packs the output bits of each decided node, in SC order, into
 64-bit words and writes them to the half reserved at launch; frames leave
 in the order in which they were decoded. A frame of K output bits leaves as
-max(1, ceil(K/64)) beats: a frame with no output bit is one all-zero beat
-with ``dec_last`` and ``dec_crc_ok`` = 1.
+max(1, ceil(K/64)) beats. A frame with no output bit is one all-zero beat
+with ``dec_last``, and with ``dec_crc_ok`` = 1 unless a schedule error
+stopped its decode.
 
 - ``dec_crc_ok`` is 1 when the CRC24C of the K output bits, taken bit 0
   first, is zero. A decode stopped by a schedule error sends the bits it
-  gathered with ``dec_crc_ok`` = 0.
+  gathered, or one all-zero beat if it gathered none, with ``dec_crc_ok`` = 0.
 - A frame starts to leave once it is complete in the buffer: its first beat
   is offered at the earliest 4 ``clk_dec`` cycles after the cycle in which
   its last word is written.
 - ``dec_valid`` stays high, with ``dec_data``, ``dec_last`` and
-  ``dec_crc_ok`` unchanged, until the beat is taken. With ``dec_ready`` held
-  high the frame leaves at one beat a cycle.
+  ``dec_crc_ok`` unchanged, until the beat is taken.
+- While ``dec_ready`` is high, a frame's beats leave one a cycle from its
+  first beat to its last, except for one cycle for each buffer word that the
+  decode in the other half writes meanwhile. Such a write takes the buffer
+  port from one output read. With no decode running the frame leaves at one
+  beat a cycle.
 - The half is freed in the cycle after its last beat is taken.
 
 The output may be stalled for any time. A stalled output fills both halves,
@@ -851,14 +879,17 @@ Schedule and bit-type windows
 
 ``SCHED[w]`` and ``BTYPE[w]`` read and write word w of the node schedule and
 bit-type memories, in the formats of the specification (Node schedule memory,
-Bit-type memory). They can be accessed only while ``STATUS.BUSY`` is 0: an
-access while it is 1 gets an ERROR response and changes nothing. The hclk
-side's view of ``BUSY`` is conservative: it is set by the START write itself
-and cleared only by a status copy taken after the decode has finished, so
-the sequencer never reads a memory that a window access is using. Because
-``BUSY`` also covers ``STALE``, a window access within about 40 ns after a
-``START``, ``LOAD`` or ``RELEASE`` write gets ERROR as well; firmware polls
-``STATUS`` until ``BUSY`` is 0 before it uses the windows.
+Bit-type memory). A word keeps all 32 bits as written, and the core ignores
+the bits that the format does not use. The windows can be accessed only
+while ``STATUS.BUSY`` is 0: an access while it is 1 gets an ERROR response
+and changes nothing. The hclk side's view of ``BUSY`` is conservative: it is
+set by the START write itself and cleared only by a status copy taken after
+the decode has finished, so the sequencer never reads a memory that a window
+access is using. ``BUSY`` also covers ``STALE``, which stays 1 for at most
+45 ns (18 ``hclk`` cycles) after the OKAY of a ``START``, ``LOAD`` or
+``RELEASE`` write, so a window access checked in that time gets ERROR as
+well. Firmware polls ``STATUS`` until ``BUSY`` is 0 before it uses the
+windows.
 
 The windows stay usable while the core is asleep, so the maps of an extended
 decode can be written while VDD_DEC is off.
@@ -879,14 +910,17 @@ Sleep, from AWAKE with the request seen high:
 
 1. STATUS.POWER = SLEEPING. No new decode is launched; a START arriving now
    is refused.
-2. The sequencer waits until the core has finished its decode, if one is
-   running. It does not wait for the output stream or the loader, whose rows
-   are written while the core is asleep.
+2. The sequencer waits for the core's last decision, if a decode is
+   running. It does not wait for the gather unit, the output stream or the
+   loader. The frame's last words can reach the buffer while the core
+   sleeps, so ``RUNNING`` can be 1 with ``POWER`` = SLEEPING or ASLEEP, and
+   the loader's rows are written while the core is asleep.
 3. The clamps on every core output are set (outputs read 0).
 4. The core reset is asserted, next cycle.
 5. The core clock is stopped 2 cycles later.
-6. STATUS.POWER = ASLEEP, the acknowledge is set and ``pwr_sleep_ack`` rises
-   3 to 4 ``hclk`` cycles later. VDD_DEC may then be removed.
+6. STATUS.POWER = ASLEEP. The acknowledge is set one cycle later, and
+   ``pwr_sleep_ack`` rises 1 to 2 ``hclk`` cycles after that. VDD_DEC may then
+   be removed.
 
 Wake, from ASLEEP with the request seen low (the level, not an edge):
 
@@ -894,8 +928,8 @@ Wake, from ASLEEP with the request seen low (the level, not an edge):
 2. After 6 ``clk_dec`` cycles (at least 4 core clock edges in reset) the core
    reset is released.
 3. One cycle later the clamps are released.
-4. One cycle later STATUS.POWER = AWAKE and the acknowledge is cleared;
-   ``pwr_sleep_ack`` falls 3 to 4 ``hclk`` cycles later.
+4. One cycle later STATUS.POWER = AWAKE, and the acknowledge is cleared at
+   the same edge. ``pwr_sleep_ack`` falls 1 to 2 ``hclk`` cycles later.
 
 While ASLEEP, a high request sets the acknowledge and a low one never clears
 it; only the end of a wake clears it. A request that rises during a wake is
@@ -915,7 +949,7 @@ pin low as edge 1:
 3. When the internal reset ends, the sequencer is ASLEEP, sees the request
    low and runs the wake above from step 1.
 4. The acknowledge is cleared as that wake ends, and ``pwr_sleep_ack``
-   falls 3 to 4 ``hclk`` cycles later.
+   falls 1 to 2 ``hclk`` cycles later.
 
 If edge 1 is the edge that ends the wake or the one before it, the
 sequencer clears the acknowledge before its reset arrives. The same holds
@@ -927,11 +961,11 @@ again, and STATUS.DEC_RESET shows the reset.
 ``hresetn`` alone during a wake does not reach the sequencer, and
 ``pwr_sleep_ack`` falls at the end of the wake as without it. When both
 domains are in reset together, the acknowledge is loaded from the
-synchronised request as at power-up, so with the request low
-``pwr_sleep_ack`` falls about 3 to 4 ``hclk`` cycles after the clk_dec
-domain sees ``hresetn`` low, before the block is awake. The power
-controller must treat a reset of both domains as a new start of the
-handshake.
+synchronised request as at power-up. With the request low the acknowledge
+falls one ``clk_dec`` cycle after the clk_dec domain, in reset, sees
+``hresetn`` low, and ``pwr_sleep_ack`` falls 1 to 2 ``hclk`` cycles after
+that, before the block is awake. The power controller must treat a reset of
+both domains as a new start of the handshake.
 
 While the core is asleep the loader, the output stream, the windows and the
 channel, schedule and bit-type memories keep working and keep their contents.
@@ -965,7 +999,8 @@ Conflicts
    * - START with no free buffer half (output stalled)
      - pending until a half is freed by its last beat
    * - sleep request during a decode
-     - the decode finishes, then the sleep sequence runs
+     - the sleep sequence runs after the core's last decision, and the frame can be completed in the
+       buffer while the core sleeps (see Power handshake)
    * - sleep request with a START pending
      - the START stays pending and is launched after the wake
    * - sleep request with the output backpressured
@@ -980,8 +1015,8 @@ Conflicts
    * - sleep request during a wake
      - the wake finishes, then the sleep sequence runs
    * - gather write and output read on the decoded-bit buffer in one cycle
-     - the gather write wins; the output read is retried next cycle and the three-entry output queue
-       keeps the stream at one beat a cycle
+     - the gather write wins and the output read waits one cycle (see Decoded-bit buffer and output
+       stream)
    * - decode launch with both halves in use
      - never: launch waits for a free half
    * - a first transmission fails while a slot is held
@@ -1022,13 +1057,15 @@ Conflicts
        gets ``SLOT_LOADED``, so a START pending for that slot is launched
    * - event and W1C clear of the same ``IRQ_STATUS`` bit in one cycle
      - the bit stays set
-   * - ``hresetn`` during a command or window write
-     - a command already in the channel completes in clk_dec with its own data; one still in its wait
-       states is dropped; a START either runs with the configuration it copied or does not run
-   * - ``hresetn`` during a window read
-     - the read completes in clk_dec and its data is discarded
+   * - ``hresetn`` during a command or window access
+     - one that entered the channel by the second edge that samples ``hresetn`` low is carried out in
+       clk_dec with the data of its data phase's first cycle, and a read's word is discarded. Any
+       other is dropped. A START either runs with the configuration it copied or does not run
    * - ``rst_dec_n`` during a command
-     - the command is dropped
+     - a command that clk_dec has not carried out is dropped
+   * - ``rst_dec_n`` during a window read
+     - OKAY with the word if clk_dec carried the read out before the reset, ERROR if the reset dropped
+       it
    * - ``rst_dec_n`` while rows are being written
      - rows not yet written are dropped and no slot is marked loaded; the loader is idle, and the next
        codeword goes to the slot of its own load command

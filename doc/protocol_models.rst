@@ -32,10 +32,10 @@ interleaving:
   status copies taken after the last command;
 - the loader keeps the slot table (free, loading, loaded, decoding, held,
   with a hold flag that stays on through the retransmission), its queue of
-  two commands and the active command. As in release 1.2, the active command
-  leaves the queue at its codeword's last beat, and the rows still in
-  flight carry the loader's held slot and kept flag until a last-row
-  message sets ``SLOT_LOADED``;
+  two commands and the active command. The active command leaves the queue
+  at its codeword's last beat, and the rows still in flight carry the
+  loader's held slot and kept flag until a last-row message sets
+  ``SLOT_LOADED``;
 - the modem streams each announced codeword as one message, and the sink
   takes each frame as one message;
 - the decoder keeps one pending START and one running decode, reserves a
@@ -127,10 +127,10 @@ The messages model:
 
 The pipeline model:
 
-- the load queue of release 1.2: it still pops the active command at its
-  last row, as release 1.1 did, so the one cycle between the last beat and
-  the pop and the rows in flight behind it are checked by the messages model
-  and the bench alone;
+- the pop of the load queue one cycle after the last beat. The model pops
+  the active command at its last row, so the cycle between the last beat
+  and the pop and the rows in flight behind it are checked by the messages
+  model and the bench alone;
 - retransmissions, window accesses and ``hresetn`` (the messages model has
   them). Holds come from failed decodes and end by RELEASE;
 - sizes: a codeword is two rows, a frame two words, the wake holds the core
@@ -167,12 +167,12 @@ were taken with the machine shared with other jobs.
      - 52 s
      - no error
 
-The messages model of release 1.2 has fewer states than release 1.1's
-(28,515,048): it leaves a stale status's busy flag and a released hold's
-number undefined, numbers codewords and holds from 0 again once nothing
-refers to them, folds the rail into the handshake, and lets firmware and the
-modem go quiet only in states where the block has no move of its own left.
-A quiet move is a subset of the others, so every stuck state is still found.
+The messages model is kept small. It leaves a stale status's busy flag and
+a released hold's number undefined, numbers codewords and holds from 0
+again once nothing refers to them, folds the rail into the handshake, and
+lets firmware and the modem go quiet only in states where the block has no
+move of its own left. A quiet move is a subset of the others, so every
+stuck state is still found.
 
 ``make model`` fails when ``rumur`` is missing, when a model does not
 compile, when a property or deadlock check fails and when a run passes five
@@ -242,7 +242,7 @@ it says otherwise. The specification must state each one.
 
    * - P12
      - The active load command leaves the queue one cycle after its codeword's last beat, kept or
-       dropped (release 1.2).
+       dropped.
      - With the pop at the last row, a third command written after the last beat, while the rows wait
        for channel reads, finds the queue full and is refused, and the next codeword goes to the next
        command written (M11).
@@ -332,9 +332,9 @@ directed testbench run.
      - LOAD A (new, slot 1) accepted, LOAD B (new, slot 0) queued. A streams to its last beat while its
        rows wait for the channel reads. LOAD C is written after A's last beat and reaches the loader
        while A is still queued: C is refused.
-     - ``eco_race`` in ``+test=stream,eco_queue`` of the release 1.2 bench: slot 1 decodes while K
-       streams into slot 0, a third LOAD is written just after K's last beat. Check no LOAD_ERR and every
-       codeword bit-exact in its own slot. It fails on release 1.1's RTL, as it must.
+     - ``eco_race`` in ``+test=stream,eco_queue``: slot 1 decodes while K streams into slot 0, a third
+       LOAD is written just after K's last beat. Check no LOAD_ERR and every codeword bit-exact in its
+       own slot. It fails on an RTL that pops the queue at the last row.
    * - M12
      - LOAD A (slot 0) accepted, LOAD B (slot 1) queued. A streams and the queue pops; A's last row is
        written before B's first check, and slot 1 is marked loaded.

@@ -321,22 +321,22 @@ Rules the memories impose
   finds an entry. The loader holds the slot and a kept flag of the
   codeword that it takes from the start of the stream until the last row,
   addresses the rows from them and marks the slot loaded from them at the
-  last row (release 1.2, findings E1 and E4). Release 1.1 kept the
-  command in the queue until its last row, so a third command written
-  after a last beat could be refused.
+  last row (findings E1 and E4).
 - The schedule and bit-type memories are written over AHB only while no
   decode is pending or running. An access during a decode gets an ERROR
-  response. Each HARQ event therefore reloads both (up to 512 words). A
-  window write takes about 7 hclk cycles through the command channel, so
-  the reload takes about 9 us, which is done while VDD_DEC is off
-  (findings R15 and L4).
+  response. Each HARQ event therefore reloads both (up to 512 words).
+  Back-to-back window writes take about 7.4 hclk cycles a word through the
+  command channel, so the reload takes about 9.4 us, which is done while
+  VDD_DEC is off (findings R15 and L4).
 - Decoded-bit buffer. It holds two frames, one a half. A decode reserves
   a free half when it is launched, and the half is freed in the cycle after
   its last beat is taken on the ``dec_*`` stream. A START that finds no
   free half stays pending in clk_dec, so a stalled output never loses or
   mixes a frame (second review case S2). Gather writes win over reads for
-  the output. A three-entry output queue keeps the stream at one beat a
-  cycle (finding R13).
+  the output, and a three-entry output queue lies between the buffer and
+  the stream (finding R13). While a frame leaves, each buffer word that the
+  decode in the other half writes delays the stream by one cycle. With no
+  decode running the frame leaves at one beat a cycle.
 
 Pipeline and cycle budget
 -------------------------
@@ -435,11 +435,12 @@ mode        clocks                              ``scan_en``, ``test_mode``   con
 reset           clock        path
 ==============  ===========  ===================================================
 ``rst_dec_n``   clk_dec      two-stage synchroniser, release stretched to at
-                             least 9 cycles of reset, to every clk_dec flop of
+                             least 10 cycles of reset, to every clk_dec flop of
                              the top
 ``hresetn``     hclk         two-stage synchroniser to every hclk flop
-core ``rst_n``  clk_dec      from ``pdec_power_seq``, held while asleep and
-                             waking, released in test
+core ``rst_n``  clk_dec      from ``pdec_power_seq``, asserted directly by the
+                             ``rst_dec_n`` pin, held while asleep and waking,
+                             released in test
 ==============  ===========  ===================================================
 
 - No port is on a divided or derived clock. The core's clock is clk_dec
@@ -451,13 +452,14 @@ core ``rst_n``  clk_dec      from ``pdec_power_seq``, held while asleep and
 - The AHB-Lite ports, ``irq`` and the ``pwr_*`` handshake are timed on
   hclk with 1.2 ns budgets. On clk_dec a 1.2 ns output budget would leave
   1.01725 - 1.2 - 0.03 = -0.21 ns before any clock insertion (finding R3).
-- Every flop resets synchronously and active low, except the handshake
-  and command-channel flops named below, which have no reset.
+- Every reset is synchronous and active low. Flops that hold only data
+  have no reset, and nor do the handshake and command-channel flops named
+  below.
 
 A reset of one domain alone keeps the other domain working, and no port
-accepts a transfer while the logic behind it is in reset. *pdec interface*,
-section Clocks and resets, gives the full behaviour of each reset. The
-rules below are the ones the plan rests on:
+accepts a transfer while the logic behind it is in reset. *pdec
+interface*, section Clocks and resets, gives the full behaviour of each
+reset. The rules below are the ones the plan rests on:
 
 - The ``pwr_sleep_req`` capture flop, the ``pwr_sleep_ack`` output flop
   and both handshake synchronisers have no reset. They keep tracking their
@@ -474,15 +476,19 @@ rules below are the ones the plan rests on:
   and the acknowledge carry on as if it had not happened. Only a reset of
   both domains together, as at power-up, loads the acknowledge from the
   synchronised request.
-- ``hresetn`` alone never corrupts a command or window write already
-  accepted. The command channel's held address, data and request have no
-  reset, and clk_dec completes the transfer (finding R9). START copies
-  ``DEC_CFG`` into that channel, so a decode started just before
-  ``hresetn`` runs with the configuration it was given (case S5), and a
-  new command waits until the channel is idle.
-- The hclk copy of the decoder status reads busy after ``hresetn`` until a
-  copy from clk_dec has arrived, so a window access in the first cycle
-  after the reset gets ERROR during a decode (finding R9).
+- ``hresetn`` alone never corrupts a command or window write that has
+  entered the command channel. The channel's held address, data and
+  request have no reset, and clk_dec carries the command out with the data
+  taken in the first cycle of its data phase (finding R9). Nothing enters
+  the channel while the internal hclk reset acts, so an access still in
+  its wait states is dropped. START copies ``DEC_CFG`` into that channel,
+  so a decode started just before ``hresetn`` runs with the configuration
+  it was given (case S5), and a new command waits until the channel is
+  idle.
+- After ``hresetn`` the hclk status is stale, with ``BUSY`` reading 1,
+  until the second status copy after the reset and after the acknowledge
+  of any command then in the channel. A window access in the first cycle
+  after the reset therefore gets ERROR (finding R9).
 - ``rst_dec_n`` drops the running decode, the load commands, the slot
   bookkeeping and any frame not yet sent. The contents of the channel,
   schedule and bit-type memories are kept.
@@ -539,9 +545,12 @@ Sleep sequence, with ``pwr_sleep_req`` and ``pwr_sleep_ack`` on hclk and
 the sequencer on clk_dec behind synchronisers:
 
 1. The modem raises ``pwr_sleep_req``.
-2. The block launches no new decode and refuses a new START. A decode that
-   is running finishes. The loader and the output stream are not waited
-   for and keep working.
+2. The block launches no new decode and refuses a new START. If a decode
+   is running, the sequencer waits for the core's last decision. It does
+   not wait for the gather unit, the output stream or the loader, which
+   keep working. The frame's last words can reach the buffer while the
+   core sleeps, so ``RUNNING`` can read 1 with ``POWER`` = SLEEPING or
+   ASLEEP.
 3. The sequencer sets the clamps, then holds the core in reset, then stops
    its clock.
 4. ``pwr_sleep_ack`` rises. The modem may then remove VDD_DEC.
@@ -571,9 +580,12 @@ Rules of the handshake:
   acknowledge still high, and the wake runs again from its first step once
   the reset ends. ``hresetn`` alone does not touch the sequence.
 - The rule is kept at the sequencer, which sees the ``rst_dec_n`` pin two
-  cycles after the core does, and the fall takes 3 to 4 hclk cycles to
-  reach the pin. A ``rst_dec_n`` that arrives in those last cycles resets
-  a block that has already woken, as a reset while awake does.
+  cycles after the core does. The sequencer sets its acknowledge one
+  clk_dec cycle after ASLEEP and clears it as the state becomes AWAKE.
+  ``pwr_sleep_ack`` is the second stage of a two-stage hclk synchroniser
+  of that acknowledge, so it follows 1 to 2 hclk cycles later. A
+  ``rst_dec_n`` that arrives in those last cycles resets a block that has
+  already woken, as a reset while awake does.
 - A reset of both domains together is a power-up. The acknowledge is then
   loaded from the request, so with the request low it falls while the
   block wakes, and the power controller must treat such a reset as a new
@@ -624,26 +636,26 @@ directed testbench runs.
 - P11. A clk_dec reset alone never clears the acknowledge. Only the end of
   a wake does, so a wake cut short by the reset must run again in full
   before ``pwr_sleep_ack`` falls (finding A2).
+- P12. The active load command leaves the queue one cycle after its
+  codeword's last beat. With the entry freed at the last row instead, a
+  third load command written after a last beat meets a full queue.
+- P13. The last row marks its slot loaded from the loader's held slot and
+  kept flag. Taken from the queue head, the mark falls on the next
+  command's slot with nothing written, and the slot that was written is
+  never marked.
 
-*pdec interface* states P1 to P5 at the ports, and the RTL follows them.
-The directed runs of the model's cases (``+test=models``) and the top's
-unit tests ``load_refused_drain``, ``load_unstarted_slot``,
+*pdec interface* states P1 to P5, P12 and P13 at the ports, and the RTL
+follows them. The directed runs of the model's cases (``+test=models``)
+and the top's unit tests ``load_refused_drain``, ``load_unstarted_slot``,
 ``release_queued_retx`` and ``retx_second`` fail on a controller without
 P1 to P4 and pass on this one.
 
-Release 1.2 frees the load queue's entry at the last beat. The messages
-model forces two of its rules. With the entry freed at the last row, as in
-release 1.1, a third load command written after a last beat meets a full
-queue. With the loaded mark taken from the queue head instead of the
-loader's held slot and kept flag, the last row marks the next command's
-slot loaded with nothing written, and the slot that was written is never
-marked.
-
-Release 1.1's models also passed with a slot counted as loaded at its last
+The pipeline model also passes with a slot counted as loaded at its last
 beat and with a buffer half freed when its last word is read. We keep the
 stricter rules (last row in the macro, last beat taken), since they do not
-rest on the pipeline's timing. The pipeline model still has release 1.1's
-queue, which leaves at the last row.
+rest on the pipeline's timing. The pipeline model pops the load queue at
+the last row, so P12 and P13 rest on the messages model and the
+testbench.
 
 IR drop
 -------
@@ -943,33 +955,12 @@ pdec       33    33   33    33   33   33   33    0    33    231    1.2%   23.4 x
 
 The cell counts leave out the tie cells, one a set. The share is of each
 level's routed cells without taps, fill and macros (47,727 in the
-partition, 19,744 at the top, as sign-off counts them in run 58). The pitch is the setting (18 and 24 um)
-fitted to the core in whole squares. The layout pictures highlight the
-spare cells in orange, and the used ones in green.
+partition, 19,744 at the top, as sign-off counts them in run 58). The pitch
+is the setting (18 and 24 um) fitted to the core in whole squares. The
+layout pictures highlight the spare cells in orange.
 
-Release 1.2 uses 11 cells of three sets at the top (22, 25 and 26, all in
-the band north-west of the partition, next to the loader), listed with their
-roles in ``eco/spares.tsv``. The partition's sets are untouched. The top
-keeps 220 spare cells: 30 whole sets and the unused gates of the three
-(set 22 keeps its NOR2, AOI22, OAI22 and AO22, set 25 its NOR2, OAI22 and
-AO22, set 26 its inverter, NAND2 and AO22). The sets stand where they stood,
-so every row point is still within 18.4 um of a set. Over the 30 whole sets
-the farthest row point lies at (23.4, 167.8) um, 58.9 um from set 27, so a
-later change in the north-west corner that needs a register would route
-farther than the 20 um reach. The spare check of the ECO's top
-(``check-spares-top`` with ``--used eco/spares.tsv``) holds each listed
-cell to the logic (every input off the tie net and driven, every output
-loaded, the flop's scan pins tied), every other cell to its tie net with
-its output open, and the sets' reach over all sets; it reports the whole
-sets' reach as a figure, since no bar can hold it once sets are used. It
-fails on the cases of ``make check-spares-case``, which leave a listed
-cell tied and rewire an unlisted one.
-
-The used spare flops keep their scan pins on the tie net, so they stay off
-the chains like every ``spare_*`` flop, and scan misses them: the three
-registers of the release 1.2 change (``load_last``, ``rows_slot`` and
-``rows_kept``) and the few gates that only they observe. The scan check of
-the top counts them (3 used spare flops off the chains).
+No spare cell is used, and every set at both levels stands tied as
+placed.
 
 Test
 ----
