@@ -80,12 +80,12 @@
     "plusargs": [
       "+test=workload",
       "+test=harq",
-      "+test=hold,eco_hold",
-      "+test=reset_dec,eco_reset_power",
-      "+test=reset_ahb",
+      "+test=hold,queue_hold",
+      "+test=reset_dec,queue_reset_power,dec_reset_read",
+      "+test=reset_ahb,hreset_command",
       "+test=config",
-      "+test=stream,eco_queue",
-      "+test=sched_error",
+      "+test=stream,load_queue",
+      "+test=sched_error,rate0_copied",
       "+test=lengths",
       "+test=power,wake_reset",
       "+test=models",
@@ -108,6 +108,7 @@
       "tests/cases/tb_corners",
       "tests/cases/tb_new_pass_256",
       "tests/cases/tb_nodes",
+      "tests/cases/tb_rate0_copied",
       "tests/cases/tb_sched_error"
     ]
   },

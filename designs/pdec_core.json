@@ -74,7 +74,7 @@
       "+test=config",
       "+test=stream",
       "+test=hold",
-      "+test=sched_error",
+      "+test=sched_error,rate0_copied",
       "+test=lengths",
       "+test=power"
     ]

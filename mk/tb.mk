@@ -60,3 +60,4 @@ bench-sim: $(TB_DESIGN) $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(TB_INCLUDES)
 .PHONY: tb-cases
 tb-cases:
 	$(PYTHON) tests/cases/gen_tb_cases.py --out tests/cases
+	$(PYTHON) tests/cases/gen_rate0_copied.py --out tests/cases

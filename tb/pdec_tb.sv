@@ -96,7 +96,9 @@ module pdec_tb;
   `include "pdec_tb_firmware.sv"
   `include "pdec_tb_flow.sv"
   `include "pdec_tb_runs.sv"
-  `include "pdec_tb_eco.sv"
+  `include "pdec_tb_queue.sv"
+  `include "pdec_tb_reset_cut.sv"
+  `include "pdec_tb_copied.sv"
 
   // clk_dec from the plusarg that sign-off appends
   initial begin

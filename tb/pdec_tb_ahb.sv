@@ -115,6 +115,55 @@
     ahb_lock = 1'b0;
   endtask
 
+  // A write whose data phase hresetn cuts, behind an optional first write whose OKAY cycle
+  // carries its address phase. Edges are counted from the write's address phase. hresetn is
+  // first sampled low at edge reset_edge and stays low for reset_cycles edges. The master
+  // keeps htrans at IDLE in reset, and with drive_bus set it drives reset_bus plus the edge
+  // count (in bits 31:12) on hwdata from the cycle that ends at edge reset_edge, but never in
+  // the first cycle of the data phase. done_edge is the edge at which the data phase ended.
+  task automatic ahb_cut_write(input bit first_used, input logic [11:0] first_addr, input logic [31:0] first_data,
+                               input logic [11:0] addr, input logic [31:0] data, input int reset_edge,
+                               input int reset_cycles, input bit drive_bus, input logic [31:0] reset_bus,
+                               output int done_edge, output bit done_error);
+    int edge_count;
+    ahb_begin();
+    if (first_used)
+      ahb_push_write(first_addr, first_data);
+    ahb_push_write(addr, data);
+    done_edge = -1;
+    done_error = 1'b0;
+    fork
+      ahb_run();
+      begin
+        do
+          hclk_edge();
+        while (!(address_phase_at_edge && haddr_at_edge === addr));
+        edge_count = 0;
+        while (edge_count < reset_edge + reset_cycles || done_edge < 0) begin
+          if (edge_count == reset_edge - 1)
+            hresetn <= 1'b0;
+          if (edge_count == reset_edge + reset_cycles - 1)
+            hresetn <= 1'b1;
+          if (drive_bus && edge_count >= 1 && edge_count >= reset_edge - 1
+              && edge_count < reset_edge + reset_cycles - 1)
+            hwdata <= reset_bus + (32'(edge_count) << 12);
+          hclk_edge();
+          edge_count++;
+          if (done_edge < 0 && hready_at_edge === 1'b1) begin
+            done_edge = edge_count;
+            done_error = (hresp_at_edge === 1'b1);
+          end
+        end
+      end
+    join
+  endtask
+
+  // The hclk logic is in reset from the third edge that samples hresetn low, so a data phase
+  // that ended by then was served before the reset.
+  function automatic bit okay_before_reset(input int done_edge, input int reset_edge);
+    return done_edge <= reset_edge + 2;
+  endfunction
+
   // Simple registers answer without wait states, commands and window accesses with at
   // least one. Accesses close to an hclk reset take extra wait states.
   task automatic check_wait_states(input ahb_transfer_t transfer, input int waits);

@@ -39,8 +39,10 @@
   localparam int ST_HELD = 6;
   localparam int ST_HELD_SLOT = 7;
   localparam int ST_SLOT_LOADED = 8;
+  localparam int ST_SLOT_BUSY = 10;
   localparam int ST_LOAD_ACTIVE = 12;
   localparam int ST_LOAD_QUEUED = 13;
+  localparam int ST_CMD_BUSY = 16;
   localparam int ST_DEC_RESET = 17;
   localparam logic [31:0] ST_POWER_MASK = 32'h0000_0030;
   localparam logic [31:0] ST_HALF_MASK = 32'h0000_C000;

@@ -357,6 +357,9 @@
   // RESET OF THE HCLK DOMAIN ALONE
   task automatic run_reset_ahb();
     int coded;
+    int done_edge;
+    bit done_error;
+    logic [31:0] kept;
     logic [31:0] status;
     load_case("rate_half_2048", coded);
     bring_up(2, 60, 10);
@@ -384,21 +387,15 @@
     wait_status((32'h1 << ST_STALE) | (32'h1 << ST_BUSY), 32'h0, 200.0, "status copy after hresetn");
     expect_read(WIN_SCHED + 12'(4 * 254), 32'h0ABC_DEF1, "window write completed through hresetn");
 
-    // window write with its data phase begun when hresetn falls
+    // window write with hresetn sampled low from the first edge of its data phase, carried out
+    // only if its OKAY came before the internal reset
+    reg_write(WIN_SCHED + 12'(4 * 253), 32'h0765_4321);
     pause_watch();
-    fork
-      reg_write(WIN_SCHED + 12'(4 * 253), 32'h0123_4567);
-      begin
-        do
-          hclk_edge();
-        while (!address_phase_at_edge);
-        hresetn <= 1'b0;
-      end
-    join
-    ahb_cycles(4);
-    hresetn <= 1'b1;
+    ahb_cut_write(1'b0, '0, '0, WIN_SCHED + 12'(4 * 253), 32'h0123_4567, 1, 8, 1'b0, '0, done_edge, done_error);
+    kept = okay_before_reset(done_edge, 1) ? 32'h0123_4567 : 32'h0765_4321;
     wait_status((32'h1 << ST_STALE) | (32'h1 << ST_BUSY), 32'h0, 200.0, "status copy after hresetn");
-    expect_read(WIN_SCHED + 12'(4 * 253), 32'h0123_4567, "window write in its data phase through hresetn");
+    expect_read(WIN_SCHED + 12'(4 * 253), kept, $sformatf("window write cut by hresetn, data phase ended at edge %0d",
+                                                          done_edge));
 
     // window read in its data phase when hresetn falls: the next read gets its own data
     pause_watch();
@@ -418,7 +415,7 @@
     ahb_cycles(4);
     hresetn <= 1'b1;
     wait_status((32'h1 << ST_STALE) | (32'h1 << ST_BUSY), 32'h0, 200.0, "status copy after hresetn");
-    expect_read(WIN_SCHED + 12'(4 * 253), 32'h0123_4567, "window read after a read cut by hresetn");
+    expect_read(WIN_SCHED + 12'(4 * 253), kept, "window read after a read cut by hresetn");
     expect_irq(IRQ_DEC_RESET, 1'b0, "no flag from the first status copy");
 
     // mid-traffic, decodes and streams carry on and a window access right after is refused
@@ -453,22 +450,22 @@
     ahb_reset(5);
     wait_finished(3, 20000.0);
 
-    // hresetn while the START is in its data phase: the START runs intact
+    // hresetn while the START is in its data phase: the START runs with the configuration it
+    // copied if its OKAY came before the internal reset, and is dropped otherwise
     post_load(coded + 3, 1);
     stream_step(coded + 3);
     reg_write(REG_DEC_CFG, cfg_word(11, 0, 0, 1));
     pause_watch();
-    fork
+    ahb_cut_write(1'b0, '0, '0, REG_START, 32'h1, 1, 6, 1'b0, '0, done_edge, done_error);
+    wait_status(32'h1 << ST_STALE, 32'h0, 200.0, "status copy after hresetn");
+    if (okay_before_reset(done_edge, 1)) begin
+      expect_frame(coded + 3, 1);
+      record_start(coded + 3, 1);
+    end else begin
+      expect_status((32'h1 << ST_START_PENDING) | (32'h1 << ST_RUNNING), 32'h0,
+                    $sformatf("START cut by hresetn, data phase ended at edge %0d", done_edge));
       start_step(coded + 3, 1);
-      begin
-        do
-          hclk_edge();
-        while (!(address_phase_at_edge && haddr_at_edge === REG_START));
-        hresetn <= 1'b0;
-        ahb_cycles(5);
-        hresetn <= 1'b1;
-      end
-    join
+    end
     wait_finished(4, 20000.0);
 
     // hresetn while asleep: the acknowledge stays high
@@ -1595,7 +1592,8 @@
     foreach (run_list[i])
       if (!(run_list[i] inside {"workload", "harq", "hold", "reset_dec", "reset_ahb", "config", "stream",
                                 "sched_error", "lengths", "power", "models", "random", "wake_reset",
-                                "eco_queue", "eco_hold", "eco_reset_power"}))
+                                "load_queue", "queue_hold", "queue_reset_power", "hreset_command",
+                                "dec_reset_read", "rate0_copied"}))
         fail($sformatf("unknown test %s", run_list[i]));
   end
 

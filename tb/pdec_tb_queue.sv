@@ -4,11 +4,11 @@
   // START waits for a half, and the bench frees one by taking a frame's last beat.
 
   // Cases of the runs
-  int eco_tiny;
-  int eco_coded;
-  int eco_pass;
-  int eco_pair;
-  int eco_harq;
+  int queue_tiny;
+  int queue_coded;
+  int queue_pass;
+  int queue_pair;
+  int queue_harq;
 
   // Read window, in clk_dec edges after the edge that frees the half
   int window_open = 0;
@@ -132,15 +132,15 @@
     int sent_before;
     scenario("read_window");
     llr_gap_percent = 0;
-    fill_half(eco_tiny, 0);
-    fill_half(eco_tiny + 1, 1);
-    waiting_decode(eco_coded, 1);
-    post_load(eco_coded + 1, 0);
+    fill_half(queue_tiny, 0);
+    fill_half(queue_tiny + 1, 1);
+    waiting_decode(queue_coded, 1);
+    post_load(queue_coded + 1, 0);
     sent_before = llr_beats_sent;
     window_open = 0;
     window_close = 0;
     fork
-      stream_step(eco_coded + 1);
+      stream_step(queue_coded + 1);
       begin
         while (llr_beats_sent < sent_before + 32)
           dec_edge();
@@ -161,7 +161,7 @@
     else if (window_close - window_open < 30)
       fail($sformatf("read window of %0d edges, too short to hold rows while a command crosses",
                      window_close - window_open));
-    start_next(eco_coded + 1, 0);
+    start_next(queue_coded + 1, 0);
     wait_finished(started_steps.size(), 20000.0);
     wait_output_drained(20000);
   endtask
@@ -171,7 +171,7 @@
   // third command written just after K's last beat finds one command queued (K has left), is taken, and its
   // codeword goes to its own slot. K's START comes while K's last beat is due and waits for SLOT_LOADED and
   // for the running decode.
-  task automatic eco_race();
+  task automatic queue_race();
     int decode;
     int keep;
     int queued;
@@ -179,13 +179,13 @@
     real last_taken;
     real posted;
     scenario("race");
-    decode = eco_coded + 2;
-    keep = eco_coded + 3;
-    queued = eco_coded + 4;
-    third = eco_coded + 5;
+    decode = queue_coded + 2;
+    keep = queue_coded + 3;
+    queued = queue_coded + 4;
+    third = queue_coded + 5;
     llr_gap_percent = 0;
-    fill_half(eco_tiny, 0);
-    fill_half(eco_tiny + 1, 1);
+    fill_half(queue_tiny, 0);
+    fill_half(queue_tiny + 1, 1);
     waiting_decode(decode, 1);
     clear_irq(32'h7FF);
     post_load(keep, 0);
@@ -225,7 +225,7 @@
 
   // The same race with a codeword that ends early on llr_last: the early last beat pops the queue, STREAM_ERR
   // is set, and the slot counts as loaded once the rows are written.
-  task automatic eco_early_last();
+  task automatic queue_early_last();
     int decode;
     int early;
     int queued;
@@ -233,13 +233,13 @@
     real last_taken;
     real posted;
     scenario("early_last");
-    decode = eco_coded + 6;
-    early = eco_coded + 7;
-    queued = eco_coded;
-    third = eco_coded + 1;
+    decode = queue_coded + 6;
+    early = queue_coded + 7;
+    queued = queue_coded;
+    third = queue_coded + 1;
     llr_gap_percent = 0;
-    fill_half(eco_tiny, 1);
-    fill_half(eco_tiny + 1, 0);
+    fill_half(queue_tiny, 1);
+    fill_half(queue_tiny + 1, 0);
     waiting_decode(decode, 0);
     clear_irq(32'h7FF);
     post_load(early, 1);
@@ -277,7 +277,7 @@
   // From K's last beat until slot 0 reads loaded, STATUS is read back to back, so that every status copy is
   // seen. Copies taken while the last row waits show the queue empty (LOAD_ACTIVE 0) and slot 0 busy but not
   // loaded.
-  task automatic eco_status_rows();
+  task automatic queue_status_rows();
     int decode;
     int keep;
     int in_flight;
@@ -285,11 +285,11 @@
     logic [31:0] status;
     logic [31:0] rows_waiting;
     scenario("status_rows");
-    decode = eco_coded + 5;
-    keep = eco_coded + 6;
+    decode = queue_coded + 5;
+    keep = queue_coded + 6;
     llr_gap_percent = 0;
-    fill_half(eco_tiny, 0);
-    fill_half(eco_tiny + 1, 1);
+    fill_half(queue_tiny, 0);
+    fill_half(queue_tiny + 1, 1);
     waiting_decode(decode, 1);
     post_load(keep, 0);
     send_beats(keep, 0, steps[keep].beats - 1);
@@ -317,34 +317,34 @@
   // N = 64 WITH BOTH ROWS HELD
   // An N = 64 codeword's two rows both wait for the channel reads when its last beat is taken, and a stray
   // retransmission behind it is refused while they wait. Its codeword is dropped once the rows are written.
-  task automatic eco_short_held();
+  task automatic queue_short_held();
     int decode;
     real last_taken;
     int sent_before;
     scenario("short_held");
-    decode = eco_coded + 1;
+    decode = queue_coded + 1;
     llr_gap_percent = 0;
-    fill_half(eco_tiny, 0);
-    fill_half(eco_tiny + 1, 1);
+    fill_half(queue_tiny, 0);
+    fill_half(queue_tiny + 1, 1);
     waiting_decode(decode, 1);
     clear_irq(32'h7FF);
-    post_load(eco_tiny, 0);
-    send_beats(eco_tiny, 0, 3);
-    refused_drain_load(eco_pair + 1, 0);
+    post_load(queue_tiny, 0);
+    send_beats(queue_tiny, 0, 3);
+    refused_drain_load(queue_pair + 1, 0);
     free_half();
-    end_in_window(eco_tiny, 3, 7, 4);
+    end_in_window(queue_tiny, 3, 7, 4);
     last_taken = $realtime;
     sent_before = llr_beats_sent;
     fork
-      stream_step(eco_pair + 1);
+      stream_step(queue_pair + 1);
       expect_rows_held(sent_before, last_taken, "N = 64 codeword");
     join
     expect_irq(IRQ_LOAD_ERR, 1'b1, "stray retransmission refused");
     expect_irq(IRQ_STREAM_ERR, 1'b0, "no STREAM_ERR");
     wait_finished(started_steps.size(), 20000.0);
     expect_status(ST_LOADED_MASK, 32'h1 << ST_SLOT_LOADED, "N = 64 codeword loaded, nothing in slot 1");
-    maps_for(eco_tiny);
-    start_step(eco_tiny, 0);
+    maps_for(queue_tiny);
+    start_step(queue_tiny, 0);
     wait_finished(started_steps.size(), 20000.0);
     wait_output_drained(20000);
   endtask
@@ -354,7 +354,7 @@
   // leaves one cycle after its last beat, so a command that arrives up to the cycle of the last beat finds two
   // queued, is refused and takes no codeword; from the cycle after, it is queued and takes its own. A command
   // written after the last beat was taken is never refused, and the outcome turns within one cycle.
-  task automatic eco_third_load_sweep();
+  task automatic queue_third_load_sweep();
     int first;
     int second;
     int taken_count;
@@ -362,8 +362,8 @@
     real latest_taken;
     real earliest_refused;
     scenario("third_load_sweep");
-    first = eco_tiny;
-    second = eco_tiny + 1;
+    first = queue_tiny;
+    second = queue_tiny + 1;
     llr_gap_percent = 0;
     dec_ready_mode = 1;
     write_maps(first);
@@ -433,14 +433,14 @@
   // START AGAINST THE LAST BEAT
   // The START of a codeword is carried out at each cycle from before its last beat to after its last row. The
   // slot held the other codeword before, so a launch ahead of SLOT_LOADED would decode a stale row.
-  task automatic eco_start_sweep();
+  task automatic queue_start_sweep();
     scenario("start_sweep");
     llr_gap_percent = 0;
     dec_ready_mode = 1;
-    write_maps(eco_tiny);
+    write_maps(queue_tiny);
     for (int delay = 0; delay < 16; delay++) begin
       int step_index;
-      step_index = eco_tiny + delay % 2;
+      step_index = queue_tiny + delay % 2;
       post_load(step_index, 0);
       send_beats(step_index, 0, steps[step_index].beats - 1);
       pause_watch();
@@ -459,41 +459,41 @@
   // BACK-TO-BACK LOADS INTO ALTERNATE SLOTS
   // E4: rows are written while their codeword streams, so each codeword's rows take its own slot from the
   // start of its stream. A refused command between two kept ones writes nothing.
-  task automatic eco_alternate();
+  task automatic queue_alternate();
     int order[$];
     int slots[$];
     scenario("alternate");
     llr_gap_percent = 0;
     dec_ready_mode = 1;
-    write_maps(eco_coded);
+    write_maps(queue_coded);
 
     // two codewords back to back at full rate before any decode
-    post_load(eco_coded, 0);
-    post_load(eco_coded + 1, 1);
-    stream_step(eco_coded);
-    stream_step(eco_coded + 1);
+    post_load(queue_coded, 0);
+    post_load(queue_coded + 1, 1);
+    stream_step(queue_coded);
+    stream_step(queue_coded + 1);
     wait_status(ST_LOADED_MASK, ST_LOADED_MASK, 2000.0, "both slots loaded");
-    start_step(eco_coded, 0);
-    start_next(eco_coded + 1, 1);
+    start_step(queue_coded, 0);
+    start_next(queue_coded + 1, 1);
     wait_finished(started_steps.size(), 20000.0);
 
     // a second command for slot 0 with no START for its first codeword, refused between two kept codewords
     clear_irq(32'h7FF);
-    post_load(eco_coded + 2, 0);
-    refused_drain_load(eco_coded + 3, 0);
-    stream_step(eco_coded + 2);
-    post_load(eco_coded + 4, 1);
-    stream_step(eco_coded + 3);
-    stream_step(eco_coded + 4);
+    post_load(queue_coded + 2, 0);
+    refused_drain_load(queue_coded + 3, 0);
+    stream_step(queue_coded + 2);
+    post_load(queue_coded + 4, 1);
+    stream_step(queue_coded + 3);
+    stream_step(queue_coded + 4);
     expect_irq(IRQ_LOAD_ERR, 1'b1, "command for a loaded slot without START");
     wait_status(ST_LOADED_MASK, ST_LOADED_MASK, 2000.0, "both slots loaded around the dropped codeword");
-    start_step(eco_coded + 2, 0);
-    start_next(eco_coded + 4, 1);
+    start_step(queue_coded + 2, 0);
+    start_next(queue_coded + 4, 1);
     wait_finished(started_steps.size(), 20000.0);
 
     // streams back to back while the other slot decodes
     for (int i = 0; i < 6; i++) begin
-      order.push_back(eco_coded + (i + 5) % 8);
+      order.push_back(queue_coded + (i + 5) % 8);
       slots.push_back(i % 2);
     end
     run_steps(order, slots, 1'b1, 2);
@@ -503,7 +503,7 @@
   // N = 64
   // Two rows a codeword: back to back into alternate slots, a third command written just after the second's
   // last beat, then codewords streaming while the other slot decodes.
-  task automatic eco_short();
+  task automatic queue_short();
     int order[$];
     int slots[$];
     real last_taken;
@@ -511,12 +511,12 @@
     scenario("short");
     llr_gap_percent = 0;
     dec_ready_mode = 1;
-    write_maps(eco_tiny);
-    post_load(eco_tiny, 0);
-    start_step(eco_tiny, 0);
-    post_load(eco_tiny + 1, 1);
-    stream_step(eco_tiny);
-    stream_step(eco_tiny + 1);
+    write_maps(queue_tiny);
+    post_load(queue_tiny, 0);
+    start_step(queue_tiny, 0);
+    post_load(queue_tiny + 1, 1);
+    stream_step(queue_tiny);
+    stream_step(queue_tiny + 1);
     last_taken = $realtime;
     pause_watch();
     clear_irq(32'h7FF);
@@ -524,55 +524,55 @@
     posted = $realtime;
     loads_posted++;
     expect_no_load_error($sformatf("N = 64 load command written %0.1f ns after the last beat", posted - last_taken));
-    start_next(eco_tiny + 1, 1);
-    stream_step(eco_tiny + 1);
-    start_next(eco_tiny + 1, 0);
+    start_next(queue_tiny + 1, 1);
+    stream_step(queue_tiny + 1);
+    start_next(queue_tiny + 1, 0);
     wait_finished(started_steps.size(), 20000.0);
     for (int i = 0; i < 8; i++) begin
-      order.push_back(eco_tiny + (i / 2) % 2);
+      order.push_back(queue_tiny + (i / 2) % 2);
       slots.push_back(i % 2);
     end
     run_steps(order, slots, 1'b1, 2);
     wait_output_drained(20000);
   endtask
 
-  task automatic run_eco_queue();
-    load_case("plain_64_k40", eco_tiny);
-    load_case("rate_half_2048", eco_coded);
-    load_case("harq_512", eco_pair);
+  task automatic run_load_queue();
+    load_case("plain_64_k40", queue_tiny);
+    load_case("rate_half_2048", queue_coded);
+    load_case("harq_512", queue_pair);
     dec_ready_mode = 1;
     llr_gap_percent = 0;
     measure_window();
     if (picked("race"))
-      eco_race();
+      queue_race();
     if (picked("early_last"))
-      eco_early_last();
+      queue_early_last();
     if (picked("status_rows"))
-      eco_status_rows();
+      queue_status_rows();
     if (picked("short_held"))
-      eco_short_held();
+      queue_short_held();
     if (picked("third_load_sweep"))
-      eco_third_load_sweep();
+      queue_third_load_sweep();
     if (picked("start_sweep"))
-      eco_start_sweep();
+      queue_start_sweep();
     if (picked("alternate"))
-      eco_alternate();
+      queue_alternate();
     if (picked("short"))
-      eco_short();
+      queue_short();
   endtask
 
   // HOLD AND RELEASE
   // E1: slot 1 held, K (new, slot 0) queued ahead of R (retransmission, slot 1), R cancelled by RELEASE, and
   // the START for slot 0 pending. K's last row is written in the cycle in which R becomes the head. K's slot
   // is loaded and launched, and R's slot is never marked loaded, so a load into it afterwards is taken.
-  task automatic eco_release_cancelled();
+  task automatic queue_release_cancelled();
     int keep;
     int held_first;
     int plain;
     scenario("release_cancelled");
-    keep = eco_pass;
-    held_first = eco_pair;
-    plain = eco_tiny + 1;
+    keep = queue_pass;
+    held_first = queue_pair;
+    plain = queue_tiny + 1;
     llr_gap_percent = 0;
     dec_ready_mode = 1;
     run_steps('{held_first}, '{1}, 1'b0, 1);
@@ -605,22 +605,22 @@
 
   // The same with K's last row held by the channel reads: K, then a stray retransmission refused as the next
   // head while K's rows wait, and K's START pending. K is launched once the running decode ends.
-  task automatic eco_refused_behind();
+  task automatic queue_refused_behind();
     int decode;
     int keep;
     real last_taken;
     int sent_before;
     scenario("refused_behind");
-    decode = eco_coded + 2;
-    keep = eco_coded + 3;
+    decode = queue_coded + 2;
+    keep = queue_coded + 3;
     llr_gap_percent = 0;
-    fill_half(eco_tiny, 0);
-    fill_half(eco_tiny + 1, 1);
+    fill_half(queue_tiny, 0);
+    fill_half(queue_tiny + 1, 1);
     waiting_decode(decode, 1);
     clear_irq(32'h7FF);
     post_load(keep, 0);
     send_beats(keep, 0, steps[keep].beats - 1);
-    refused_drain_load(eco_pair + 1, 1);
+    refused_drain_load(queue_pair + 1, 1);
     free_half();
     fork
       begin
@@ -628,7 +628,7 @@
         last_taken = $realtime;
         sent_before = llr_beats_sent;
         fork
-          stream_step(eco_pair + 1);
+          stream_step(queue_pair + 1);
           expect_rows_held(sent_before, last_taken, "codeword K");
         join
       end
@@ -642,20 +642,20 @@
 
   // RELEASE while the rows of an accepted retransmission wait for the channel reads: the hold ends, the rows
   // are written, the extended decode runs, and the slot is freed after it.
-  task automatic eco_release_rows();
+  task automatic queue_release_rows();
     int decode;
     int first_tx;
     int retx;
     real last_taken;
     real posted;
     scenario("release_rows");
-    decode = eco_coded + 4;
-    first_tx = eco_harq;
-    retx = eco_harq + 1;
+    decode = queue_coded + 4;
+    first_tx = queue_harq;
+    retx = queue_harq + 1;
     llr_gap_percent = 0;
     fill_half(first_tx, 0);
     expect_status((32'h1 << ST_HELD) | (32'h1 << ST_HELD_SLOT), 32'h1 << ST_HELD, "slot 0 held");
-    fill_half(eco_tiny + 1, 1);
+    fill_half(queue_tiny + 1, 1);
     waiting_decode(decode, 1);
     clear_irq(32'h7FF);
     post_load(retx, 0);
@@ -676,32 +676,32 @@
     start_step(retx, 0);
     wait_finished(started_steps.size(), 20000.0);
     expect_status(ST_BUSY_MASK | (32'h1 << ST_HELD), 32'h0, "slot freed after the extended decode");
-    run_steps('{eco_tiny}, '{0}, 1'b0, 1);
+    run_steps('{queue_tiny}, '{0}, 1'b0, 1);
     wait_output_drained(20000);
   endtask
 
-  task automatic run_eco_hold();
-    load_case("plain_64_k40", eco_tiny);
-    load_case("rate_half_2048", eco_coded);
-    load_case("harq_512", eco_pair);
-    load_case("harq_1024", eco_harq);
-    load_case("tb_new_pass_256", eco_pass);
+  task automatic run_queue_hold();
+    load_case("plain_64_k40", queue_tiny);
+    load_case("rate_half_2048", queue_coded);
+    load_case("harq_512", queue_pair);
+    load_case("harq_1024", queue_harq);
+    load_case("tb_new_pass_256", queue_pass);
     dec_ready_mode = 1;
     llr_gap_percent = 0;
     if (picked("release_cancelled"))
-      eco_release_cancelled();
+      queue_release_cancelled();
     measure_window();
     if (picked("refused_behind"))
-      eco_refused_behind();
+      queue_refused_behind();
     if (picked("release_rows"))
-      eco_release_rows();
+      queue_release_rows();
   endtask
 
   // RESET AND POWER
   // rst_dec_n while the rows wait: they are dropped with the rest of the loader and the slots are empty. In the
   // first cycle after the reset a beat is on offer and a load command is written; the command gets ERROR while
   // the hclk side still sees the reset, the beat waits for the next command, and the codeword goes to its slot.
-  task automatic eco_reset_rows();
+  task automatic queue_reset_rows();
     int decode;
     int keep;
     int after;
@@ -709,16 +709,16 @@
     logic [31:0] status;
     real released;
     scenario("reset_rows");
-    decode = eco_coded + 5;
-    keep = eco_coded + 6;
-    after = eco_coded + 3;
+    decode = queue_coded + 5;
+    keep = queue_coded + 6;
+    after = queue_coded + 3;
     llr_gap_percent = 0;
-    fill_half(eco_tiny, 0);
-    fill_half(eco_tiny + 1, 1);
+    fill_half(queue_tiny, 0);
+    fill_half(queue_tiny + 1, 1);
     waiting_decode(decode, 1);
     post_load(keep, 0);
     send_beats(keep, 0, steps[keep].beats - 1);
-    post_load(eco_coded + 7, 1);
+    post_load(queue_coded + 7, 1);
     free_half();
     end_in_window(keep, steps[keep].beats - 1, steps[keep].beats - 1, 0);
 
@@ -763,18 +763,18 @@
 
   // Sleep request while the rows wait: the sleep waits for the running decode, the rows are written, the
   // loader keeps working while asleep, and the START pending for the slot is launched after the wake.
-  task automatic eco_sleep_rows();
+  task automatic queue_sleep_rows();
     int decode;
     int keep;
     int later;
     real requested;
     scenario("sleep_rows");
-    decode = eco_coded + 1;
-    keep = eco_coded + 2;
-    later = eco_coded + 3;
+    decode = queue_coded + 1;
+    keep = queue_coded + 2;
+    later = queue_coded + 3;
     llr_gap_percent = 0;
-    fill_half(eco_tiny, 0);
-    fill_half(eco_tiny + 1, 1);
+    fill_half(queue_tiny, 0);
+    fill_half(queue_tiny + 1, 1);
     waiting_decode(decode, 1);
     post_load(keep, 0);
     send_beats(keep, 0, steps[keep].beats - 1);
@@ -801,24 +801,24 @@
     wait_output_drained(20000);
   endtask
 
-  task automatic run_eco_reset_power();
-    load_case("plain_64_k40", eco_tiny);
-    load_case("rate_half_2048", eco_coded);
+  task automatic run_queue_reset_power();
+    load_case("plain_64_k40", queue_tiny);
+    load_case("rate_half_2048", queue_coded);
     dec_ready_mode = 1;
     llr_gap_percent = 0;
     measure_window();
     if (picked("reset_rows"))
-      eco_reset_rows();
+      queue_reset_rows();
     if (picked("sleep_rows"))
-      eco_sleep_rows();
+      queue_sleep_rows();
   endtask
 
   initial begin
     bit mine;
     #0.001;
-    take_turn("eco_queue", mine);
+    take_turn("load_queue", mine);
     if (mine) begin
-      run_eco_queue();
+      run_load_queue();
       end_turn();
     end
   end
@@ -826,9 +826,9 @@
   initial begin
     bit mine;
     #0.001;
-    take_turn("eco_hold", mine);
+    take_turn("queue_hold", mine);
     if (mine) begin
-      run_eco_hold();
+      run_queue_hold();
       end_turn();
     end
   end
@@ -836,9 +836,9 @@
   initial begin
     bit mine;
     #0.001;
-    take_turn("eco_reset_power", mine);
+    take_turn("queue_reset_power", mine);
     if (mine) begin
-      run_eco_reset_power();
+      run_queue_reset_power();
       end_turn();
     end
   end
