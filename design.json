@@ -81,7 +81,7 @@
       "+test=workload",
       "+test=harq",
       "+test=hold,queue_hold",
-      "+test=reset_dec,queue_reset_power,dec_reset_read",
+      "+test=reset_dec,queue_reset_power,dec_reset_read,dec_reset_stream",
       "+test=reset_ahb,hreset_command",
       "+test=config",
       "+test=stream,load_queue",

@@ -214,6 +214,120 @@
     firmware_ready(1'b1);
   endtask
 
+  // LLR STREAM CUT BY RST_DEC_N
+  // An N = 64 codeword streams with llr_valid held high, and rst_dec_n falls so that edge 3, counted from the
+  // first edge that samples it low, meets each of the codeword's beats in turn. The loader's reset acts at that
+  // edge, so a beat may be taken up to edge 2 and none from edge 3 until a load command after the reset.
+  // llr_valid stays high through the reset with beat 0 on offer again, and the load command lets the whole
+  // codeword in, which must then decode bit-exact.
+  int cut_stream_trial = 0;
+  bit cut_stream_watch = 1'b0;
+  int cut_stream_edge = 0;        // 1 at the first edge that samples rst_dec_n low
+  int cut_stream_beat = 0;        // beat on offer
+  int cut_stream_pulse;
+  bit cut_stream_met[int];        // beats on offer at edge 3
+
+  always @(posedge clk_dec) begin
+    if (cut_stream_watch) begin
+      if (cut_stream_edge > 0 || rst_dec_n === 1'b0)
+        cut_stream_edge++;
+      if (cut_stream_edge == 3)
+        cut_stream_met[cut_stream_beat] = 1'b1;
+      if (cut_stream_edge >= 3 && llr_valid === 1'b1 && llr_ready === 1'b1)
+        fail($sformatf("trial %0d: beat %0d taken at edge %0d after rst_dec_n fell, pin low %0d edges, no load since",
+                       cut_stream_trial, cut_stream_beat, cut_stream_edge, cut_stream_pulse));
+    end
+  end
+
+  task automatic cut_stream(input int step_index, input int offset, input int pulse);
+    step_t step;
+    int waited;
+    step = steps[step_index];
+    cut_stream_pulse = pulse;
+    cut_stream_edge = 0;
+    cut_stream_beat = 0;
+    pause_watch();
+    post_load(step_index, 0);
+
+    // llr_ready rises with nothing on offer
+    waited = 0;
+    do begin
+      dec_edge();
+      waited++;
+    end while (llr_ready_at_edge !== 1'b1 && waited < 200);
+    if (llr_ready_at_edge !== 1'b1) begin
+      fail($sformatf("trial %0d: llr_ready low 200 cycles after the load command", cut_stream_trial));
+      return;
+    end
+
+    // Beat 0 is offered for edge 4 from here and taken there, and edge 3 of the reset falls offset edges later.
+    cut_stream_watch = 1'b1;
+    fork
+      begin
+        dec_cycles(3);
+        llr_valid <= 1'b1;
+        llr_data <= llr_mem[step.llr_first];
+        llr_last <= 1'b0;
+        forever begin
+          dec_edge();
+          if (cut_stream_edge >= 3)
+            break;
+          if (llr_ready_at_edge === 1'b1) begin
+            cut_stream_beat++;
+            llr_data <= llr_mem[step.llr_first + cut_stream_beat];
+            llr_last <= (cut_stream_beat == step.beats - 1);
+          end
+        end
+
+        // the source starts the codeword again and keeps llr_valid high
+        cut_stream_beat = 0;
+        llr_data <= llr_mem[step.llr_first];
+        llr_last <= 1'b0;
+      end
+      begin
+        dec_cycles(offset + 1);
+        #(0.31 * dec_period);
+        rst_dec_n = 1'b0;
+        llr_generation++;
+        repeat (pulse)
+          dec_edge();
+        #(0.43 * dec_period);
+        rst_dec_n = 1'b1;
+      end
+    join
+    loads_posted = 0;
+    codewords_taken = 0;
+    forget_decodes();
+    firmware_ready(1'b1);
+    expect_status(ST_LOADED_MASK | (32'h1 << ST_LOAD_ACTIVE) | (32'h1 << ST_LOAD_QUEUED), 32'h0,
+                  $sformatf("trial %0d: no slot loaded and no load command after the reset", cut_stream_trial));
+
+    // recovery with the same codeword, llr_valid still high
+    cut_stream_watch = 1'b0;
+    fork
+      stream_step(step_index);
+    join_none
+    post_load(step_index, 0);
+    start_step(step_index, 0);
+    wait_finished(1, 5000.0);
+    wait_output_drained(2000);
+    cut_stream_trial++;
+  endtask
+
+  task automatic run_dec_reset_stream();
+    int first;
+    load_case("plain_64_k40", first);
+    bring_up(1, 100, 0);
+    write_maps(first);
+    for (int pulse = 2; pulse <= 5; pulse += 3)
+      for (int offset = 0; offset < steps[first].beats; offset++)
+        cut_stream(first, offset, pulse);
+    for (int beat = 0; beat < steps[first].beats; beat++)
+      if (!cut_stream_met.exists(beat))
+        fail($sformatf("no trial had beat %0d on offer at the edge at which the reset acts", beat));
+    note($sformatf("%0d streams cut by rst_dec_n, each decoded after a new load command", cut_stream_trial));
+  endtask
+
   initial begin
     bit mine;
     #0.001;
@@ -230,6 +344,16 @@
     take_turn("dec_reset_read", mine);
     if (mine) begin
       run_dec_reset_read();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit mine;
+    #0.001;
+    take_turn("dec_reset_stream", mine);
+    if (mine) begin
+      run_dec_reset_stream();
       end_turn();
     end
   end

@@ -1593,7 +1593,7 @@
       if (!(run_list[i] inside {"workload", "harq", "hold", "reset_dec", "reset_ahb", "config", "stream",
                                 "sched_error", "lengths", "power", "models", "random", "wake_reset",
                                 "load_queue", "queue_hold", "queue_reset_power", "hreset_command",
-                                "dec_reset_read", "rate0_copied"}))
+                                "dec_reset_read", "dec_reset_stream", "rate0_copied"}))
         fail($sformatf("unknown test %s", run_list[i]));
   end
 
