@@ -9,17 +9,17 @@ from the first review. S1 to S5 are the cases of a second review of the
 plan. A1 and A2 were found in the design after the reviews. L1 to L4 come
 from the review of the change from 64 to 32 lanes. H1 and H2 come from the
 hand-off review of release 1.0. E1 to E6 come from the review of the
-metal-only ECO after release 1.1 (release 1.2), in which the load queue
-frees its entry at the last beat. Their runs are of the patched RTL and of
-the ECO's top.
+change in which the load queue frees its entry at the last beat. D1 to D4
+are defects found in the design after release 1.2, each shown at the ports.
 Every fix is now part of the specification. A covering test or run
 that does not exist yet is marked "not yet written", and a check that
 exists but has not been run on the design yet is marked "not yet run".
-The runs named below are recorded in runs/. Every layout and sign-off
-result named here is of the 32-lane block of release 1.1: run 58, one
-``make signoff`` on a clean clone of the release commit, and the views
-built on its layouts (*Release 1.1*). The 64-lane block's runs stay in
-runs/ as history.
+The runs named below are recorded in runs/. Rows up to L4 and H2 name the
+runs of release 1.1 (run 58, one ``make signoff`` on a clean clone of its
+release commit, and the views built on its layouts). Rows E1 to E6 and D1
+to D4 name run 64, one ``make signoff`` on a clean clone of release 1.3's
+commit, in which both levels were laid out anew with all of these fixes in
+the RTL. The 64-lane block's runs stay in runs/ as history.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +333,12 @@ runs/ as history.
        stream until its last row. ``SLOT_LOADED`` is set from them at the
        last row, and the queue's granted and dropping flags clear at the
        pop (*pdec interface*, section Load command and LLR stream).
-     - patched testbench (tb/pdec_tb_eco.sv): ``eco_hold`` in
-       +test=hold,eco_hold (cases A and B, and ``RELEASE`` during a
-       retransmission's rows), ``eco_queue`` in +test=stream,eco_queue (the
-       race, the third LOAD swept across the pop, START during the rows),
-       ``eco_reset_power`` in +test=reset_dec,eco_reset_power; pass on RTL
-       and on the ECO's netlists in run 61 (sign-off ``bench`` and
-       ``gatesim``); make model (model/murphi/pdec_messages.m)
+     - tb/pdec_tb_queue.sv: ``queue_hold`` in +test=hold,queue_hold (cases
+       A and B, and ``RELEASE`` during a retransmission's rows),
+       ``load_queue`` in +test=stream,load_queue (the race, the third LOAD
+       swept across the pop, START during the rows), ``queue_reset_power``
+       in the ``reset_dec`` run; sign-off ``bench`` and ``gatesim`` in run
+       64; make model (model/murphi/pdec_messages.m)
    * - E2
      - The project's spare and scan checks fail on any used spare
      - The spare check wants every spare input on its set's tie net and
@@ -348,14 +347,14 @@ runs/ as history.
        used spare would count as one cell removed and one added.
      - serious
      - Used spare flops stay off the chains, and the specification counts
-       the flops that scan then misses. eco/spares.tsv lists the used
-       cells. The spare check of the ECO's top holds those to the logic and
-       every other set to its tie net, holds the reach where the sets stand,
-       and reports the reach over the whole sets alone (58.9 um), which no
-       bar can hold once sets are used.
-     - make check-spares-top on the ECO's top with eco/spares.tsv and
-       make check-scan (3 used flops off the chains), steps of make signoff
-       (pass in run 61), and the spare check's failing case
+       the flops that scan then misses. The spare check takes a list of
+       used cells, holds those to the logic and every other set to its tie
+       net, holds the reach where the sets stand, and reports the reach over
+       the whole sets alone. The change now stands in the RTL and uses no
+       spare cell.
+     - the spare check's failing cases (tests/cases/spares, make
+       check-spares-case); make check-spares-top and check-scan in run 64,
+       with no used cell
    * - E3
      - The new pop is timed from the ``llr_*`` ports through spares and long
        wire
@@ -367,10 +366,8 @@ runs/ as history.
      - serious (risk)
      - The queue pops one cycle after the last beat, from a registered
        last-beat flag, so no new path starts at a port.
-     - sign-off timing of the ECO's top (+69.6 ps setup, +18.3 ps hold in
-       run 61; the new paths' worst, +167.7 ps at SS, in the ECO stage's
-       report); port budget of ``llr_*`` (make check-budgets-routed, pass
-       in run 61)
+     - sign-off timing of the top in run 64; port budget of ``llr_*``
+       (make check-budgets-routed in run 64)
    * - E4
      - A held slot taken at the last beat would misaddress the stream's rows
      - Rows are written during the stream. With back-to-back codewords into
@@ -381,10 +378,9 @@ runs/ as history.
      - The held slot follows the active command while the loader is idle
        and is taken as the stream starts. Every row of the codeword is
        addressed from it.
-     - ``eco_queue`` in +test=stream,eco_queue of the patched testbench
-       (back-to-back codewords into alternate slots, N = 64, early
-       ``llr_last``), pass in run 61; a mutant that addresses the rows from
-       the queue head fails it
+     - ``load_queue`` in +test=stream,load_queue (back-to-back codewords
+       into alternate slots, N = 64, early ``llr_last``) in run 64; a
+       mutant that addresses the rows from the queue head fails it
    * - E5
      - ``SLOT_BUSY`` without ``SLOT_LOADED`` does not show the end of the row
        writes
@@ -396,15 +392,61 @@ runs/ as history.
      - *pdec interface* says that only ``SLOT_LOADED`` shows a complete
        codeword, and gives what ``LOAD_ACTIVE`` and ``SLOT_BUSY`` cover.
      - the specification's status table (*pdec interface*, ``STATUS``);
-       ``eco_queue`` reads STATUS back to back while the rows wait
+       ``load_queue`` reads STATUS back to back while the rows wait
    * - E6
      - The loader's nets run past the top's most crowded routing area
      - The tightest global-routing area of the top, at channel macro A's pin
        edge (about 37, 89 um, 99% of capacity), lies on the loader's nets,
        so the rerouted nets can overflow there.
      - minor
-     - The ECO script reroutes only the touched nets, incrementally, with
-       that area in view.
-     - the ECO stage's check that no rerouted net has a guide or wire in
-       that area; sign-off ``routing`` and timing of the ECO's top (pass in
-       run 61)
+     - Release 1.2's ECO rerouted only the touched nets, with that area in
+       view. The change is now placed and routed with the rest of the top.
+     - sign-off ``routing`` and timing of the top, and the global route's
+       overflow, in run 64
+   * - D1
+     - A command cut by ``hresetn`` in its wait states is carried out with
+       the reset's bus data, or after the internal reset has begun
+     - ``SCHED[200]`` written while an earlier command holds the channel,
+       ``hresetn`` low in the last wait states while the master drives other
+       values on ``hwdata``: the word reads the reset-time value, or a write
+       that got no OKAY is still carried out. The same with a LOAD pairs
+       every later codeword with the wrong command.
+     - serious
+     - The slave takes ``hwdata`` in the first cycle of the data phase and
+       posts two cycles later at the earliest, only while the internal hclk
+       reset is high, so no value driven while ``hresetn`` is low reaches the
+       channel (*pdec interface*, Clocks and resets).
+     - ``hreset_command`` in +test=reset_ahb,hreset_command, which fails on
+       release 1.2's RTL; run 64
+   * - D2
+     - A window read cut by ``rst_dec_n`` is answered OKAY with the previous
+       read's word
+     - Read ``SCHED[w1]``, then ``SCHED[w2]``, and pulse ``rst_dec_n`` 0 to 15
+       cycles after the second address phase: the read can get OKAY with the
+       first word, since the reset's drop raises the acknowledge with no data.
+     - serious
+     - The acknowledge carries ``rsp_ok``, set only for a read that clk_dec
+       carried out and changed only while the acknowledge is low, so the
+       answer does not rest on the order of two synchronisers. A dropped read
+       gets ERROR.
+     - ``dec_reset_read`` in the ``reset_dec`` run, which fails on release
+       1.2's RTL; run 64
+   * - D3
+     - RATE0 nodes over type-2 positions never load the copy store
+     - N = 64, positions 5 to 7 of type 2 in single-bit and wider RATE0
+       nodes: the outstanding copy count never drains and the walk stops
+       for ever after the third copied bit.
+     - serious
+     - Nodes decided without LLRs pass their copied flags to the
+       sequencer, as every other node does.
+     - ``rate0_copied`` in +test=sched_error,rate0_copied at both levels,
+       which fails on release 1.2's RTL; run 64
+   * - D4
+     - ``llr_ready`` takes a beat at the edge at which the loader resets
+     - A beat offered in the cycle before the loader takes its reset, after
+       ``rst_dec_n`` falls, is handshaken and lost with its codeword, so the
+       LLR port takes a transfer while the logic behind it is in reset.
+     - minor
+     - ``llr_ready`` is gated by the internal reset, as ``dec_valid`` is.
+     - ``dec_reset_stream`` in the ``reset_dec`` run, which fails on the
+       RTL before the fix; run 64
