@@ -11,44 +11,46 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 
 ![placed top level](doc/img/pdec_placed.png)
 
-The 32-lane block is **signed off** as release 1.2 at commit `16f47a4` (tag `release-1.2`,
-`runs/release-1.2.rst`), a metal-only ECO of release 1.1's top on its spare cells. Its layouts are those of
-one `make signoff` on a clean clone of `d70cf63` (run 61): it rebuilt both levels of release 1.1 from the
-frozen sources (byte for byte as released), applied the ECO (`make eco-top`), and gave **SIGNOFF PASS** on
-whole sign-off runs of `pdec_core` and of the ECO's top `pdec_eco`, whose frozen check holds base layers,
-placement, pins, pin order and outline to release 1.1's routed top (0 cells added, removed, moved or
-resized; 30 nets rerouted). All 24 steps passed, every project check on the ECO's top and eqcheck's proof
-of its routed netlist against the patched RTL among them. The release bars (`signoff run --release`) pass
-on both (run 62), `make views` builds and reads back every hand-off view of the ECO's top, and CI passes on
-a clean clone with an empty HOME. `16f47a4` is `d70cf63` with documents, records, a rule that writes the
-ECO's report excerpt, and the sign-off record that run 61 wrote; later commits change documents and records
-only.
+The 32-lane block is release 1.3 at commit `882d86d` (tag `release-1.3`, `runs/release-1.3.rst`). Both
+levels were laid out anew from its RTL. Its layouts are those of one `make signoff` on a clean clone of
+`882d86d` (run 64), which built the partition and the top from the commit to GDS and then ran the sign-off
+whole on `pdec_core` and on `pdec` and every project check. **Release 1.3 is not signed off.** Both levels
+gave **SIGNOFF PASS** (partition setup +43.6 ps, hold +15.7 ps; top setup +54.2 ps, hold +11.6 ps; flat
++20.0 / +11.6 ps; IR over the decode window VDD 1.00%, VDD_DEC 0.46% + 1.63% = 2.09%, VSS 0.50% + 1.71% =
+2.20% against 2.4%; flat clock 251.6 ps insertion, 21.6 ps skew), and 21 of 23 steps passed, but two project
+checks failed: `check-floorplan-top` (one loader flop placed in the hold-buffer band at channel macro A's pins)
+and `check-poweroff` (its RTL set did not compile in the simulator). Both stand in `signoff/pending` and are the
+next work; runs 65 (release bars) and a CI run on the release commit were not made. The records below this
+paragraph still give release 1.2's figures (run 61) where they are not yet replaced.
 
-Three releases stand in the history, each buildable from its tag: release 1.0 (`release-1.0`, `699dbe3`,
-`runs/release-1.0.rst`), release 1.1 (`release-1.1`, `0c2a397`, `runs/release-1.1.rst`) and release 1.2
-(`release-1.2`, `16f47a4`). Release 1.2 changes, from release 1.1:
+Four releases stand in the history, each buildable from its tag: release 1.0 (`release-1.0`, `699dbe3`,
+`runs/release-1.0.rst`), release 1.1 (`release-1.1`, `0c2a397`, `runs/release-1.1.rst`), release 1.2
+(`release-1.2`, `16f47a4`, `runs/release-1.2.rst`), a metal-only ECO of release 1.1's top, and release 1.3.
+Release 1.3 changes, from release 1.2:
 
-- **The load queue frees its entry at the last beat** (`runs/eco.rst`). Release 1.1 kept a load command
-  until its codeword's last row was in the channel memory, tens of cycles after the last beat while the
-  core read the channel, so a third command written in that window was refused and the next codeword went
-  to the next command written. The head now leaves one cycle after the last beat, from a registered flag,
-  and the loader holds the slot and kept flag of the rows in flight; `SLOT_LOADED` is set at the last row
-  (*pdec interface*, section Load command and LLR stream; review rows E1 to E6).
-- **As a metal-only ECO.** The RTL and bench change is one patch (`eco/release-1.2.patch`) that make applies
-  to a copy, so the checkout still rebuilds release 1.1's databases. `flow/eco.tcl` maps the change onto
-  3 spare flops and 8 spare gates of three top sets (`eco/spares.tsv`, green in the picture), found by
-  query, and reroutes only the 30 touched nets. Its own sign-off configuration (`signoff/pdec_eco.toml`) has
-  the same limits, a `[frozen]` table and goals that hold every cell in place.
-- **Checks of the ECO's top**: the spare check holds the used cells to the logic and every other set to its
-  tie net, the scan check counts the used flops off the chains, and eqcheck proves the routed top against
-  the patched RTL (`make equiv-eco`).
-- **CI in three lanes**, side by side within 15 threads, with the patched bench added: about 14 minutes on
-  a clean checkout, against 27.
+- **The load-queue change is in the RTL.** Release 1.2's patch is applied to the sources, and both levels are
+  placed and routed with it, so no spare cell is used. The ECO's scripts, patch and sign-off configuration
+  stay in `eco/` and `tools/eco/`, outside the build and CI; they run from tag `release-1.2` (`16f47a4`).
+- **Commands cut by `hresetn`.** A command or window write takes `hwdata` in the first cycle of its data phase
+  and enters the command channel only while the internal hclk reset is high, so no value driven while
+  `hresetn` is low reaches the channel. A command's data phase is 4 `hclk` cycles with a free channel, where it
+  was 2 (*pdec interface*, sections Clocks and resets and Command channel).
+- **Window reads cut by `rst_dec_n`** get OKAY with their own word if clk_dec carried them out, and ERROR
+  otherwise; the acknowledge carries whether it holds data.
+- **RATE0 nodes over type-2 positions** load the copy store; three such copied bits hung the decode.
+- **`llr_ready`** is gated by the internal clk_dec reset, so no beat is taken at the edge at which the loader
+  resets.
+- **Power and IR drop over the decode window.** Both levels' `[power]` tables name the workload's window of
+  back-to-back decodes (`power_from_ns` to `power_to_ns`, 4,387 to 22,687 ns).
+- Each of the four defects has a bench test that fails on release 1.2's RTL and passes on release 1.3's
+  (`runs/release-1.3.rst`, review rows D1 to D4). The documents were corrected where they misstated the ports
+  (STALE after `hresetn`, the output stream's rate, the sleep acknowledge's delay, the stale time) and give the
+  rules that were missing.
 
-Release 1.1 had, over release 1.0: port budgets derived from the routed and the placed top (with 32 copies
-of the half-row select), spare cells at both levels, two M8 straps a net every 12.5 um at the top (VDD drop
-1.76% to 0.95%), tests and a proof for surviving mutants, and the outline among the top's goals
-(`runs/release-1.1.rst`).
+Release 1.2 had, over release 1.1, the load queue freeing its entry at the last beat, as a metal-only ECO on
+11 spare cells (`runs/eco.rst`). Release 1.1 had, over release 1.0: port budgets derived from the routed and
+the placed top, spare cells at both levels, two M8 straps a net every 12.5 um at the top, tests and a proof
+for surviving mutants, and the outline among the top's goals (`runs/release-1.1.rst`).
 
 ## Targets and results
 
@@ -129,42 +131,36 @@ every figure that involves an SRAM, power and IR drop among them, is an estimate
 ## Using it
 
 `make test` is the test command. It runs the model's self-checks, the unit benches of the special-node
-unit, the core and the top, the top-level bench in the four-state simulator on release 1.1's RTL and on the
-patched RTL of release 1.2, the sign-off bench with line and branch coverage at both levels and mutants at
-the top, the sign-off bench on the patched design, and the partition's flow through placement with its
-equivalence proof, early sign-off and floorplan checks. The parts run side by side in three lanes (about 14
-minutes on a clean checkout); each part's log and status go to `build/ci/`, and `build/ci/summary.txt` ends
-with the count of parts passed and failed. `.ci/run` installs what it needs and calls it. `make model` runs
-the protocol models (outside CI, about 3 minutes), and `make prove-mutants` the proof behind one surviving
-mutant (under a minute).
+unit, the core and the top, the top-level bench in the four-state simulator, the sign-off bench with line and
+branch coverage at both levels and mutants at the top, and the partition's flow through placement with its
+equivalence proof, early sign-off and floorplan checks. The parts run side by side in three lanes; each part's
+log and status go to `build/ci/`, and `build/ci/summary.txt` ends with the count of parts passed and failed.
+`.ci/run` installs what it needs and calls it. `make model` runs the protocol models (outside CI, about 3
+minutes), and `make prove-mutants` the proof behind one surviving mutant (under a minute).
 
-`make signoff` builds the layouts and signs them off (about two and a half hours, of which each level's
-whole run takes about 40 minutes). It empties the layout folders, rebuilds the partition with its views and
-then release 1.1's top from the checked-out commit to GDS, applies the release 1.2 ECO (`make eco-tree
-eco-synth eco-top`: the patched copy of the RTL, its synthesis as a gate change, and the ECO on the routed
-top), runs the sign-off whole on `pdec_core` and then on the ECO's top (`signoff/pdec_eco.toml`), and then
-every project check on the ECO's top (flat timing, clock insertion and skew, summed IR drop, bump points,
-port budgets at the placed and the routed top, floorplan, spare cells, SLVT share, scan shift, four-state
-start-up, isolation, the power-off run on the ECO's routed netlist, and eqcheck's proof of that netlist
-against the patched RTL). Release 1.1's top gets no sign-off run of its own: the ECO's top supersedes it,
-and its frozen check compares against it. Every step runs even after a failure, and the target fails if
-any step fails. It ends with a line a step, giving the verdict and main figure, also written to
-`build/signoff/summary.txt`. `make signoff-checks` runs the project checks alone on the layouts already
-built. The top's `levels` check needs a whole run of the partition on the partition's current GDS, so the
-partition's run always comes first.
+`make signoff` builds the layouts and signs them off (about two and a half to three hours). It empties the layout folders, rebuilds the
+partition with its views and then the top from the checked-out commit to GDS (a few minutes each), runs the
+sign-off whole on `pdec_core` and then on `pdec`, and then every project check on the routed top (flat
+timing, clock insertion and skew, summed IR drop, bump points, port budgets at the placed and the routed top,
+floorplan, spare cells, SLVT share, scan shift, four-state start-up, isolation, the power-off run on the
+routed netlist, and eqcheck's proof of the routed top against the RTL). Every step runs even after a
+failure, and the target fails if any step fails. It ends with a line a step, giving the verdict and main
+figure, also written to `build/signoff/summary.txt`. `make signoff-checks` runs the project checks alone on
+the layouts already built. The top's `levels` check needs a whole run of the partition on the partition's
+current GDS, so the partition's run always comes first.
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars to both levels' runs; a release compares its
 figures with `runs/signoff.csv` and records nothing, so a plain `make signoff` writes the record first.
 
 `make views`, after a sign-off, builds the hand-off views under `build/views/` and reads each back (the
-results go to `build/views/readback.txt`): for the ECO's top `pdec` and the partition, the merged GDS, the routed
+results go to `build/views/readback.txt`): for the top `pdec` and the partition, the merged GDS, the routed
 netlist with and without physical cells, SPEF at SS and FF, SDC of the `func` and `shift` modes, the UPF, a
 LEF abstract (signal pins with their layers, obstructions on M1 to M7, supply pins on M8 and M9 under the
 bumps) and Liberty models at SS, TT and FF, each written in a session of its own. `doc/integration.rst`
 describes them for the chip team. None of them is committed.
 
 The `-case` target of each check (for example `make check-scan-case`) shows it failing on a broken input,
-and `make excerpts pictures SIGNOFF_RUNS="pdec_core pdec_eco"` refreshes the report excerpts in `runs/` and the
+and `make excerpts pictures` refreshes the report excerpts in `runs/` and the
 layout pictures from the new runs.
 
 The project needs the machine's `signoff` command (the sign-off), the four team tools for synthesis,
