@@ -259,8 +259,10 @@ module pdec_ahb
       end
       // A read dropped at a clk_dec reset is acknowledged without data and answered with ERROR.
       ST_READ: begin
-        if (cmd_ack_sync) begin
-          state_next = rsp_ok ? ST_RDATA : ST_ERR1;
+        if (cmd_ack_sync && rsp_ok) begin
+          state_next = ST_RDATA;
+        end else if (cmd_ack_sync) begin
+          state_next = ST_ERR1;
         end
       end
       ST_ERR1: begin
