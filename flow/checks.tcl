@@ -65,3 +65,68 @@ proc require_connected_supplies {nets {grid_check 1}} {
     }
   }
 }
+
+proc pin_band_boxes {} {
+  # The bands in front of the macros' pins, as floorplan.tcl cuts them: on the pin side of each macro, the
+  # settings' pin_band wide, its far side snapped outwards onto the site grid, as tall as the macro.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round($::pin_band * $dbu)}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set far [expr {[$core xMin] + ([$box xMax] + $band - [$core xMin] + $site - 1) / $site * $site}]
+      lappend boxes [list [$box xMax] [$box yMin] [expr {min($far, [$core xMax])}] [$box yMax]]
+    } else {
+      set far [expr {[$core xMin] + ([$box xMin] - $band - [$core xMin]) / $site * $site}]
+      lappend boxes [list [expr {max($far, [$core xMin])}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc pin_band_cells {boxes} {
+  # Placed cells inside the bands, as two lists: logic, and the buffers and inverters that the bands are for.
+  set logic {}
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach band $boxes {
+      lassign $band x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+        } else {
+          lappend logic $inst
+        }
+        break
+      }
+    }
+  }
+  return [list $logic $buffers]
+}
+
+proc clear_pin_bands {} {
+  # Once the holders are gone, legalisation may shift a logic cell into a band, which is kept for the hold
+  # buffers at the macro pins. Such cells are legalised again with the bands blocked and the buffers already
+  # in them held in place; the blockages go again afterwards.
+  set boxes [pin_band_boxes]
+  lassign [pin_band_cells $boxes] logic buffers
+  if {![llength $logic]} return
+  puts "pin bands: [llength $logic] logic cells legalised out: [lmap inst $logic { $inst getName }]"
+  foreach inst $buffers { $inst setPlacementStatus FIRM }
+  set block [ord::get_db_block]
+  set blockages [lmap box $boxes { odb::dbBlockage_create $block {*}$box }]
+  detailed_placement
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+  foreach inst $buffers { $inst setPlacementStatus PLACED }
+  lassign [pin_band_cells $boxes] logic
+  if {[llength $logic]} {
+    error "pin bands: [llength $logic] logic cells still inside: [lmap inst $logic { $inst getName }]"
+  }
+}

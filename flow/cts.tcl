@@ -88,6 +88,7 @@ global_connect
 
 # LEGALISATION
 detailed_placement
+clear_pin_bands
 check_placement -verbose
 
 # CONSTRAINTS AFTER THE TREE

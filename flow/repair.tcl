@@ -37,6 +37,7 @@ repair_timing -hold -hold_margin $hold_margin -copy_registers off
 
 # LEGALISATION
 detailed_placement
+clear_pin_bands
 check_placement -verbose
 estimate_parasitics -placement
 report_stage $report "SLACK AFTER REPAIR"
