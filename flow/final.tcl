@@ -9,6 +9,43 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
+# PARTITION OUTPUT BUDGETS
+# Settings may name partition outputs whose paths are held to the partition's budget (pdec.tcl). Each round takes
+# the worst path from each such output on the placed wire estimate and gives every gate on it after the clamp,
+# up to the capturing register or macro, its LVT twin; the swaps keep the routes.
+if {[info exists budget_outputs]} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $budget_rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach name $budget_outputs {
+      set ends [find_timing_paths -through [get_pins $name] -path_delay max -group_path_count 1]
+      if {![llength $ends]} { error "budget output $name has no timed path" }
+      set end [lindex $ends 0]
+      set swapped {}
+      set after 0
+      # The path's pins run from its endpoint back to the clock; only those past the output count.
+      foreach pin [lreverse [[$end path] pins]] {
+        if {!$after} {
+          set after [expr {[get_full_name $pin] eq $name}]
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)R$} $master -> stem] || [string match u_clamps.* [$inst getName]]} continue
+        if {[[$inst getMaster] isSequential]} continue
+        set twin [$db findMaster ${stem}L]
+        if {$twin eq "NULL"} { error "no LVT twin of $master" }
+        $inst swapMaster $twin
+        lappend swapped [$inst getName]
+      }
+      puts "budget output $name, round $round: slack [format %.1f [expr {[$end slack] * 1e12}]] ps before,\
+        [llength $swapped] cells to LVT: $swapped"
+    }
+  }
+}
+
 # FILL
 # Fillers only: decap cells placed among routed wires can break spacing.
 filler_placement $fill_cells

@@ -151,6 +151,15 @@ set hold_margin 24
 # the routed database is repaired again with this margin.
 set routed_hold_margin 10
 
+# PARTITION OUTPUT BUDGETS
+# The partition's timing view gives each output its own arrival, well ahead of the budget that the partition
+# was built to, so the top's repair sees large slack on the paths behind them and may lengthen them (run 65:
+# two levels of rebuffering put the read enable's path 14.5 ps over its 510 ps budget at the routed top, and the
+# half-row select's came within 11 ps of its 380). On the routed top, the cells on the worst paths from these
+# outputs (clamps aside) take their LVT twins, whose footprint and pins are the same, so no wire moves.
+set budget_outputs {u_core/chan_rd u_core/chan_half}
+set budget_rounds 3
+
 # BOUNDARY REPORT
 # A raw reset pin switches at any point of the cycle, so its paths into the partition carry no arrival that a
 # port budget could hold: the decoder reset's direct assertion of the partition's reset is bounded by its own
