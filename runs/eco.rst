@@ -171,7 +171,7 @@ new runs in the simulator at seeds 1 to 12.
 Equivalence
 -----------
 
-eqcheck proves the ECO's routed netlist equal to the patched RTL (``make
+The equivalence tool proves the ECO's routed netlist equal to the patched RTL (``make
 equiv-eco``, 1,137 of 1,137 points, 20 s, the partition and SRAMs as
 boxes); it paired the three spare flops with the new registers unaided.
 Sign-off's ``equiv`` compares the same netlist with the patched synthesis

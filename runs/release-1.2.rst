@@ -25,7 +25,7 @@ What changed from release 1.1
   table against release 1.1's routed top and goals that hold every cell in
   place. Its shared settings with ``signoff/pdec.toml`` are in one include.
 - ``make signoff`` applies the ECO and runs every project check on the ECO's
-  top, eqcheck's proof against the patched RTL among them; release 1.1's top
+  top, the equivalence tool's proof against the patched RTL among them; release 1.1's top
   gets no sign-off run of its own.
 - CI runs its parts in three lanes side by side, with the patched bench.
 
