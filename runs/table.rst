@@ -112,6 +112,17 @@ Run   Level       Stage reached                        WNS (ps)   TNS (ps)   Hol
                   pass, every step passes
 62    both        sign-off --release on run 61's        +36.0      0          +15.4      0         0      n/a                 release-1.2.rst
                   layouts                               +69.6                 +18.3
+63    both        development layouts of release        +43.6      0          +15.7      0         0      13,721 (62%)        release-1.3.rst
+                  1.3's RTL: both levels pass           +54.2                 +11.6
+64    both        make signoff on a clean clone of      +43.6      0          +15.7      0         0      13,721 (62%)        release-1.3.rst
+                  882d86d: both levels pass, the top's  +54.2                 +11.6
+                  floorplan and power-off checks fail
+65    both        make signoff on a clean clone of      +45.2      0          +15.9      0         0      13,722 (62%)        release-1.3.rst
+                  3410b2b: both levels pass, routed     +53.9                 +15.5
+                  port budgets fail
+66    both        make signoff --release on a clean     +45.2      0          +15.9      0         0      13,722 (62%)        release-1.3.rst
+                  clone of a2c7734: both levels pass    +53.9                 +15.5
+                  the release bars, every step passes
 ====  ==========  ===================================  =========  =========  =========  ========  =====  ==================  =================
 
 Runs 2 to 4 placed earlier versions of the node unit; runs 5 to 8 the RTL as integrated for these
@@ -124,7 +135,7 @@ changed, and the last placements before the routed runs 16 and 18 gave +46.3 ps 
 into the quarter kept for detailed routing. Run 16's tree put the partition's registers and SRAMs at 186
 to 217 ps (30.7 ps of skew), and run 18's the top's clk_dec registers and SRAMs at 293 to 328 ps.
 
-Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45, 46, 48 to 53, 56, 58 to 62 give sign-off's own worst setup and hold over its modes
+Runs 19, 25, 26, 28 to 30, 32 to 36, 43, 45, 46, 48 to 53, 56, 58 to 66 give sign-off's own worst setup and hold over its modes
 and corners (46 by a run of the electrical and slack checks, at the top; 51 by sign-off's timing checks, partition
 first and top second in each column); the others give the flow's own, on
 the layout tool's extraction. Runs 37 on build the 32-lane block.
