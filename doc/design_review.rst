@@ -17,9 +17,10 @@ exists but has not been run on the design yet is marked "not yet run".
 The runs named below are recorded in runs/. Rows up to L4 and H2 name the
 runs of release 1.1 (run 58, one ``make signoff`` on a clean clone of its
 release commit, and the views built on its layouts). Rows E1 to E6 and D1
-to D4 name run 64, one ``make signoff`` on a clean clone of release 1.3's
-commit, in which both levels were laid out anew with all of these fixes in
-the RTL. The 64-lane block's runs stay in runs/ as history.
+to D4 name run 66, one ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of release 1.3's commit, in which both levels were laid out anew
+with all of these fixes in the RTL. The 64-lane block's runs stay in runs/
+as history.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +354,7 @@ the RTL. The 64-lane block's runs stay in runs/ as history.
        the whole sets alone. The change now stands in the RTL and uses no
        spare cell.
      - the spare check's failing cases (tests/cases/spares, make
-       check-spares-case); make check-spares-top and check-scan in run 64,
+       check-spares-case); make check-spares-top and check-scan in run 66,
        with no used cell
    * - E3
      - The new pop is timed from the ``llr_*`` ports through spares and long
@@ -366,8 +367,8 @@ the RTL. The 64-lane block's runs stay in runs/ as history.
      - serious (risk)
      - The queue pops one cycle after the last beat, from a registered
        last-beat flag, so no new path starts at a port.
-     - sign-off timing of the top in run 64; port budget of ``llr_*``
-       (make check-budgets-routed in run 64)
+     - sign-off timing of the top in run 66; port budget of ``llr_*``
+       (make check-budgets-routed in run 66)
    * - E4
      - A held slot taken at the last beat would misaddress the stream's rows
      - Rows are written during the stream. With back-to-back codewords into
@@ -379,7 +380,7 @@ the RTL. The 64-lane block's runs stay in runs/ as history.
        and is taken as the stream starts. Every row of the codeword is
        addressed from it.
      - ``load_queue`` in +test=stream,load_queue (back-to-back codewords
-       into alternate slots, N = 64, early ``llr_last``) in run 64; a
+       into alternate slots, N = 64, early ``llr_last``) in run 66; a
        mutant that addresses the rows from the queue head fails it
    * - E5
      - ``SLOT_BUSY`` without ``SLOT_LOADED`` does not show the end of the row
@@ -402,7 +403,7 @@ the RTL. The 64-lane block's runs stay in runs/ as history.
      - Release 1.2's ECO rerouted only the touched nets, with that area in
        view. The change is now placed and routed with the rest of the top.
      - sign-off ``routing`` and timing of the top, and the global route's
-       overflow, in run 64
+       overflow, in run 66
    * - D1
      - A command cut by ``hresetn`` in its wait states is carried out with
        the reset's bus data, or after the internal reset has begun
@@ -417,7 +418,7 @@ the RTL. The 64-lane block's runs stay in runs/ as history.
        reset is high, so no value driven while ``hresetn`` is low reaches the
        channel (*pdec interface*, Clocks and resets).
      - ``hreset_command`` in +test=reset_ahb,hreset_command, which fails on
-       release 1.2's RTL; run 64
+       release 1.2's RTL; run 66
    * - D2
      - A window read cut by ``rst_dec_n`` is answered OKAY with the previous
        read's word
@@ -430,7 +431,7 @@ the RTL. The 64-lane block's runs stay in runs/ as history.
        answer does not rest on the order of two synchronisers. A dropped read
        gets ERROR.
      - ``dec_reset_read`` in the ``reset_dec`` run, which fails on release
-       1.2's RTL; run 64
+       1.2's RTL; run 66
    * - D3
      - RATE0 nodes over type-2 positions never load the copy store
      - N = 64, positions 5 to 7 of type 2 in single-bit and wider RATE0
@@ -440,7 +441,7 @@ the RTL. The 64-lane block's runs stay in runs/ as history.
      - Nodes decided without LLRs pass their copied flags to the
        sequencer, as every other node does.
      - ``rate0_copied`` in +test=sched_error,rate0_copied at both levels,
-       which fails on release 1.2's RTL; run 64
+       which fails on release 1.2's RTL; run 66
    * - D4
      - ``llr_ready`` takes a beat at the edge at which the loader resets
      - A beat offered in the cycle before the loader takes its reset, after
@@ -449,4 +450,4 @@ the RTL. The 64-lane block's runs stay in runs/ as history.
      - minor
      - ``llr_ready`` is gated by the internal reset, as ``dec_valid`` is.
      - ``dec_reset_stream`` in the ``reset_dec`` run, which fails on the
-       RTL before the fix; run 64
+       RTL before the fix; run 66

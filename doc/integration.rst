@@ -46,8 +46,8 @@ netlist instantiates ``pdec_core`` as a cell, and ``pdec_core.v`` fills it.
 The kit gives one set of extraction rules, so the SS and FF parasitics are
 the same extraction under two names. They come from OpenROAD's extractor
 reading the DEF, as sign-off extracts them. The layout tool's own extraction
-and report gave the top a worst setup of +59.4 ps on run 61's routes, for
-which sign-off's gives +69.6 ps, so we do not hand its parasitics over.
+and report gave the top a worst setup of +45.9 ps on run 66's routes, for
+which sign-off's gives +53.9 ps, so we do not hand its parasitics over.
 
 The SDC of each mode is written out by the layout tool from
 ``constraints/pdec_func.sdc`` and ``constraints/pdec_shift.sdc``. Those files
@@ -358,40 +358,42 @@ rest on the SRAM views.
 Figures and their runs
 ----------------------
 
-Run 61 is ``make signoff`` on a clean clone of ``d70cf63``, which gave
-SIGNOFF PASS on the partition and on the top. The views run is ``make
-views`` on its layouts, after it. Both are layouts of an earlier RTL, and
-their figures stand until the current RTL has been laid out. The reload run is ``make reload-rate`` at the content of ``5b7fd44``.
+Run 66 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``a2c7734``, which gave SIGNOFF PASS with the release bars on the partition
+and on the top and passed every project check. The views run is ``make
+views`` on its layouts, in the same clone, after it. The reload run is
+``make reload-rate`` at the content of ``5b7fd44``, whose hclk command path
+is the release's.
 
 ==========================================  ====================================================  =================
 figure                                      value                                                 run
 ==========================================  ====================================================  =================
 die (abstract size)                         235.98 x 169.02 um                                    views run
-core                                        233.82 x 166.86 um from (1.08, 1.08)                  run 61
-partition (``u_core``)                      from (46.08, 8.256) to (206.244, 150.816) um          run 61
+core                                        233.82 x 166.86 um from (1.08, 1.08)                  run 66
+partition (``u_core``)                      from (46.08, 8.256) to (206.244, 150.816) um          run 66
 signal pins                                 261                                                   views run
 west pins (from the south-west corner)      67, y = 35.3 to 107.3 um                              views run
 east pins                                   68, y = 57.1 to 131.1 um                              views run
 north pins                                  98, x = 56.1 to 203.2 um                              views run
 south pins                                  28, x = 96.7 to 149.7 um, ``clk_dec`` at 126.16 um    views run
-bumps                                       VDD 6, VDD_DEC 9, VSS 20                              run 61
+bumps                                       VDD 6, VDD_DEC 9, VSS 20                              run 66
 supply pin shapes on M8 and M9              VDD 30, VDD_DEC 54, VSS 63                            views run
-worst setup at SS, top and partition        +69.6 ps and +36.0 ps (sign-off the same)              views run
-worst hold at SS, top and partition         +51.9 ps and +31.0 ps (sign-off +51.9 and +31.1)      views run
-slow model against the netlist              988 arcs, at most 0.2 ps optimistic, median +0.1 to   views run
-                                            +0.4 ps pessimistic, at most 15.7 ps pessimistic
-clk_dec at the port registers               210.9 to 229.9 ps late (mean 224.2), 182.4 ps         views run
+worst setup at SS, top and partition        +53.9 ps and +45.2 ps (sign-off the same)              views run
+worst hold at SS, top and partition         +43.8 ps and +39.7 ps (sign-off +43.7 and +39.7)      views run
+slow model against the netlist              988 arcs, at most 0.1 ps optimistic, median +0.2 to   views run
+                                            +0.4 ps pessimistic, at most 28.8 ps pessimistic
+clk_dec at the port registers               202.0 to 219.2 ps late (mean 210.0), 174.4 ps         views run
                                             earliest, over 764 registers
-clk_dec skew at the port registers          19.0 ps (late arrivals)                               views run
-hclk at the port registers                  53.0 to 55.5 ps late, skew 2.5 ps, 106 registers      views run
-clk_dec at the partition's clock pin        49.3 ps late, 42.4 ps early                           views run
-model clock tree path, clk_dec              185.2 to 224.2 ps (SS), 140.5 to 172.7 (TT),          views run
-                                            116.6 to 145.7 (FF); least of each table
-model clock tree path, hclk                 46.2 to 52.8 ps (SS); least of each table             views run
-model minimum period at SS                  clk_dec 950.7 ps, hclk 928.3 ps                       views run
-clk_dec insertion and skew, both levels     247.4 ps and 22.4 ps over 11,257 registers            flat clock check,
-                                                                                                  run 61
-static IR drop at the workload's power      VDD 0.95%, VDD_DEC 0.46% + 1.60%, VSS 0.49% + 1.68%   run 61
+clk_dec skew at the port registers          17.2 ps (late arrivals)                               views run
+hclk at the port registers                  50.7 to 57.2 ps late, skew 6.5 ps, 83 registers       views run
+clk_dec at the partition's clock pin        56.8 ps late, 49.0 ps early                           views run
+model clock tree path, clk_dec              182.2 to 220.1 ps (SS), 141.9 to 166.8 (TT),          views run
+                                            118.6 to 138.4 (FF); least of each table
+model clock tree path, hclk                 44.6 to 55.2 ps (SS); least of each table             views run
+model minimum period at SS                  clk_dec 966.3 ps, hclk 960.5 ps                       views run
+clk_dec insertion and skew, both levels     243.7 ps and 27.7 ps over 11,258 registers            flat clock check,
+                                                                                                  run 66
+static IR drop over the decode window       VDD 0.98%, VDD_DEC 0.46% + 1.63%, VSS 0.50% + 1.71%   run 66
 clamps on partition outputs                 172 of 172                                            isolation check,
                                                                                                   run 61
 scan chains 0 to 7                          1,099 to 1,100 flops                                  scan check, run 61
