@@ -395,11 +395,11 @@ clk_dec insertion and skew, both levels     243.7 ps and 27.7 ps over 11,258 reg
                                                                                                   run 66
 static IR drop over the decode window       VDD 0.98%, VDD_DEC 0.46% + 1.63%, VSS 0.50% + 1.71%   run 66
 clamps on partition outputs                 172 of 172                                            isolation check,
-                                                                                                  run 61
-scan chains 0 to 7                          1,099 to 1,100 flops                                  scan check, run 61
-scan chains 8 to 10, 11                     819, 819, 819 and 314 flops                           scan check, run 61
+                                                                                                  run 66
+scan chains 0 to 7                          1,099 to 1,100 flops                                  scan check, run 66
+scan chains 8 to 10, 11                     820, 820, 821 and 348 flops                           scan check, run 66
 spare cells                                 47 sets, 470 cells in the partition; 33 sets, 231     spare check,
-                                            cells at the top                                      run 61
+                                            cells at the top, ties aside; none used               run 66
 window writes                               7.37 ``hclk`` cycles a word, 512 words in 9.4 us      reload run
 ==========================================  ====================================================  =================
 
