@@ -292,3 +292,32 @@ sign-off's within 0.1 ps at both levels, and the top's slow model is at most
 0.1 ps optimistic over 988 arcs (*Integration notes*, Figures and their
 runs). ``make excerpts pictures`` there wrote the committed excerpts and
 layout pictures.
+
+DRC draws on the release layouts
+--------------------------------
+
+The deck runs on a draw of each die's 10 um windows, and each ``--seed``
+draws others. Besides the whole runs' own draws, sign-off runs of the
+``drc`` check alone (``--only drc --seed N -j 4``, each with its own
+``--out``) drew the partition's layout four more times (seeds 2 to 5, on run
+65's build, whose partition equals run 66's) and the top's once more (seed
+2, on run 66's build). Every draw was clean. The windows were told apart by
+a short scratch script over the window files (not part of the project),
+which places each by the median centre of its layers' shapes.
+
+=========  =====================  ========================  ================
+level      draws                  new windows a draw        distinct windows
+=========  =====================  ========================  ================
+pdec_core  run 65, seeds 2 to 5   51, 35, 24, 14, 12        136 of 255
+pdec       run 66, seed 2         82, 29                    111 of 408
+=========  =====================  ========================  ================
+
+Each partition draw took about 8 minutes and the top's 18 on 4 threads. No
+draw covers the whole die.
+
+CI on the release commit
+------------------------
+
+``.ci/run`` on a clean clone of ``c97fe9c`` (run 66's content with its
+records) with an empty HOME: 7 of 7 parts passed in 868 s, with nothing
+else running. The top's bench lane took 829 s, the partition's 754 s.

@@ -11,17 +11,15 @@ configuration memories, the output buffer, the AHB-Lite slave and the power sequ
 
 ![placed top level](doc/img/pdec_placed.png)
 
-The 32-lane block is release 1.3 at commit `882d86d` (tag `release-1.3`, `runs/release-1.3.rst`). Both
-levels were laid out anew from its RTL. Its layouts are those of one `make signoff` on a clean clone of
-`882d86d` (run 64), which built the partition and the top from the commit to GDS and then ran the sign-off
-whole on `pdec_core` and on `pdec` and every project check. **Release 1.3 is not signed off.** Both levels
-gave **SIGNOFF PASS** (partition setup +43.6 ps, hold +15.7 ps; top setup +54.2 ps, hold +11.6 ps; flat
-+20.0 / +11.6 ps; IR over the decode window VDD 1.00%, VDD_DEC 0.46% + 1.63% = 2.09%, VSS 0.50% + 1.71% =
-2.20% against 2.4%; flat clock 251.6 ps insertion, 21.6 ps skew), and 21 of 23 steps passed, but two project
-checks failed: `check-floorplan-top` (one loader flop placed in the hold-buffer band at channel macro A's pins)
-and `check-poweroff` (its RTL set did not compile in the simulator). Both stand in `signoff/pending` and are the
-next work; runs 65 (release bars) and a CI run on the release commit were not made. The records below this
-paragraph still give release 1.2's figures (run 61) where they are not yet replaced.
+The 32-lane block is release 1.3 (tag `release-1.3`, `runs/release-1.3.rst`). Both levels were laid out
+anew from its RTL. Its layouts are those of run 66, one `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of `a2c7734`, which built the partition and the top from the commit to GDS, ran the sign-off whole
+with the release bars on `pdec_core` and on `pdec`, and then every project check. **Both levels gave SIGNOFF
+PASS with the release bars, and all 23 steps passed**: partition setup +45.2 ps, hold +15.9 ps; top setup
++53.9 ps, hold +15.5 ps; flat +18.3 / +15.9 ps; IR over the decode window VDD 0.98%,
+VDD_DEC 0.46% + 1.63% = 2.09%, VSS 0.50% + 1.71% = 2.20% against 2.4%; flat clock
+243.7 ps insertion, 27.7 ps skew. The figures recorded in `runs/signoff.csv` are run 65's, on the same
+partition and on a top that differed only in 18 gates' threshold flavour; run 66's record check held them within 2%.
 
 Four releases stand in the history, each buildable from its tag: release 1.0 (`release-1.0`, `699dbe3`,
 `runs/release-1.0.rst`), release 1.1 (`release-1.1`, `0c2a397`, `runs/release-1.1.rst`), release 1.2
@@ -42,6 +40,10 @@ Release 1.3 changes, from release 1.2:
   resets.
 - **Power and IR drop over the decode window.** Both levels' `[power]` tables name the workload's window of
   back-to-back decodes (`power_from_ns` to `power_to_ns`, 4,387 to 22,687 ns).
+- **Flow.** Logic that a late legalisation shifts into the hold-buffer band in front of a macro's pins is
+  legalised out again, and the gates on the worst routed paths from the partition's `chan_rd` and `chan_half`
+  take their LVT twins at the final stage, since the partition's timing view hides those outputs' budgets from
+  the top's repair (`runs/release-1.3.rst`, runs 64 and 65).
 - Each of the four defects has a bench test that fails on release 1.2's RTL and passes on release 1.3's
   (`runs/release-1.3.rst`, review rows D1 to D4). The documents were corrected where they misstated the ports
   (STALE after `hresetn`, the output stream's rate, the sleep acknowledge's delay, the stale time) and give the
@@ -54,51 +56,58 @@ for surviving mutants, and the outline among the top's goals (`runs/release-1.1.
 
 ## Targets and results
 
-Figures from run 61 (`runs/release-1.2.rst`), recorded in `runs/signoff.csv`; the top's are those of the
-ECO's top. Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 10% on the typical-only SRAM views, so
-every figure that involves an SRAM, power and IR drop among them, is an estimate.
+Figures from run 66 (`runs/release-1.3.rst`); `runs/signoff.csv` holds run 65's record, which run 66 matched.
+Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 10% on the typical-only SRAM views, so every figure
+that involves an SRAM, power and IR drop among them, is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Decode of a rate-1/2 N = 2,048 frame | at most 1,200 cycles (32 lanes) | 1,097 cycles (cycle model 1,096) | bench `+test=workload` |
-| clk_dec 983.04 MHz, setup | met at SS | partition +36.0 ps, top +69.6 ps, flat +36.0 ps | sign-off `slack`, `make flat-timing` |
-| Hold | met at SS and FF | partition +15.4 ps, top +18.3 ps, flat +15.4 ps (FF) | sign-off `slack`, `make flat-timing` |
-| Metal-only ECO | base layers, placement, pins, pin order and outline of release 1.1 | frozen check passes: 0 cells added, removed, moved or resized; 30 nets rerouted | sign-off `frozen`, `goals` |
-| ECO equivalence | routed top equal to the patched RTL | proved (1,137 of 1,137 points, 20 s); sign-off's `equiv` and `rtl` pass | `make equiv-eco`, sign-off |
-| Partition port budgets | derived from the top with 40 ps late and 20 ps early (specification, Port budgets) | no miss in either mode at the routed top or at the placed top; closest 19.9 ps late (`btype_addr`, routed) and 15.8 ps early (`chan_half`, routed) | `make check-budgets-top`, `check-budgets-routed` |
-| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 247.4 ps / 22.4 ps over 11,257 registers | `make flat-clock` |
-| Utilization, outline | 52%, 1.4:1 | 52.5% flat on the routed top of a 233.82 x 166.86 um core, held by sign-off goals | `scripts/check_floorplan.py`, sign-off `goals` |
-| SLVT share | at most 25% of cells | 6.85% partition, 2.35% top, 5.54% over both levels | `make check-slvt` |
-| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x) | VDD 0.945%; VDD_DEC 0.46% + 1.60% = 2.06%; VSS 0.49% + 1.68% = 2.17% | sign-off `ir`, `make ir-sum` |
+| clk_dec 983.04 MHz, setup | met at SS | partition +45.2 ps, top +53.9 ps, flat +18.3 ps | sign-off `slack`, `make flat-timing` |
+| Hold | met at SS and FF | partition +15.9 ps, top +15.5 ps, flat +15.9 ps (FF) | sign-off `slack`, `make flat-timing` |
+| Equivalence | routed top equal to the RTL | proved (1,137 of 1,137 points, 5 s); sign-off's `equiv` and `rtl` pass at both levels | `make equiv-top`, sign-off |
+| Partition port budgets | derived from the top with 40 ps late and 20 ps early (specification, Port budgets) | no miss in either mode at the routed top or at the placed top; closest 18.5 ps early on `btype_data` and 19.4 ps late on `busy` (routed top) | `make check-budgets-top`, `check-budgets-routed` |
+| clk_dec insertion / skew | 350 ps / 80 ps over both levels | 243.7 ps / 27.7 ps over 11,258 registers | `make flat-clock` |
+| Utilization, outline | 52%, 1.4:1 | 52.6% flat on the routed top of a 233.82 x 166.86 um core, held by sign-off goals | `scripts/check_floorplan.py`, sign-off `goals` |
+| SLVT share | at most 25% of cells | 6.62% partition, 1.09% top, 5.04% over both levels | `make check-slvt` |
+| Static IR drop | 3% per rail at 1.25x (2.4% summed at 1.0x), at the power of back-to-back decodes | over the decode window: VDD 0.98%; VDD_DEC 0.46% + 1.63% = 2.09%; VSS 0.50% + 1.71% = 2.20% | sign-off `ir`, `make ir-sum` |
+| Power | estimate | partition 41.4 mW, top with the partition 60.8 mW over the decode window | sign-off `power` |
 | DRC, LVS | clean | pass at both levels (the flow's deck on drawn windows; LVS traces metal to pins) | sign-off `drc`, `lvs` |
-| Cells | about 48,000 (estimate) | 42,321 partition + 13,427 top after synthesis (patched RTL); 47,727 + 19,744 placed | sign-off `size` |
-| Spare cells | about 1% a level, within 20 um | 470 cells in 47 sets (1.0%) in the partition, 231 in 33 (1.2%) at the top, of which release 1.2 uses 11 in three sets; every row within 16.8 and 18.4 um of a set; 58.9 um from a whole set at the top | `make check-spares-core`, `check-spares-top` |
-| Testbench | self-checking, at most 12 runs | 12 of 12 pass (16 items), the release 1.2 cases among them, in Verilator and in the four-state simulator | sign-off `bench`, `make eco-bench-sim` |
+| Cells | about 48,000 (estimate) | 42,135 partition + 13,520 top after synthesis; 47,645 + 19,155 placed | sign-off `size` |
+| Spare cells | about 1% a level, within 20 um | 470 cells in 47 sets (1.0%) in the partition and 231 in 33 (1.2%) at the top, ties aside; every row within 16.8 and 18.3 um of a set; none used | `make check-spares-core`, `check-spares-top` |
+| Testbench | self-checking, at most 12 runs | 12 of 12 pass, the four tests of release 1.3's defects among them, in Verilator and in the four-state simulator | sign-off `bench`, `make bench-sim` |
 | Gate-level simulation | every run, 4 starts | pass at both levels (20 and 24 runs) | sign-off `gatesim` |
-| Coverage | 90% of lines and branches | 99.63% / 99.42% partition, 99.56% / 99.53% top; in CI | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28/30 and 17/20 (partition), 28/30 and 18/20 (top) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.63% / 99.42% partition, 99.29% / 99.42% top; in CI | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 28/30 and 18/20 (partition), 28/30 and 18/20 (top) | sign-off `mutants` |
 | Power intent | clamps on every core output | 172 of 172 clamps kept, enabled from the isolation register and `test_mode` | `make check-isolation` |
-| Power-off run | outputs known, retransmission bit-exact | pass on RTL, mixed, synthesized and routed netlists of release 1.2 | `make check-poweroff` |
-| Scan | every chain shifts | 8 chains of 1,099-1,100 through the partition, top chains of 819 and 314; the 3 used spare flops off the chains | `make check-scan` |
-| CI | about 20 minutes | 14 minutes on a clean checkout of a quiet machine, 27 minutes beside a whole sign-off run | `.ci/run` |
+| Power-off run | outputs known, retransmission bit-exact | pass on RTL, mixed, synthesized and routed netlists of release 1.3 | `make check-poweroff` |
+| Scan | every chain shifts | 8 chains of 1,099 to 1,100 through the partition, top chains of 820, 820, 821 and 348; 4,624 shifts | `make check-scan` |
+| CI | about 20 minutes | 7 of 7 parts pass in 14.5 minutes on a clean clone of the release commit with an empty HOME, the machine otherwise quiet | `.ci/run` |
 
 ## What is open
 
-- The thinnest margins: flat hold +15.4 ps at FF; of the port budgets, 19.9 ps late on `btype_addr` and
-  15.8 ps early on `chan_half` at the routed top. Each rebuild of a level moves the top's side of some
-  partition pins by tens of ps, and the budgets' 40 ps margin covers one such move. The budgets were
-  derived from run 56's top and not again since; the ECO leaves the partition's boundary paths as they
-  were.
-- The DRC deck ran only on drawn windows, every draw clean: on the release layouts 154 of the partition's
-  255 windows (eight draws; the last added one) and 177 of the top's 408 (six draws). The windows never
-  drawn are mostly macro interiors, the partition seen from the top, and rows with few cells
+- The thinnest margins: flat hold +15.9 ps at FF; of the port budgets, 18.5 ps early on `btype_data` and
+  19.4 ps late on `busy` at the routed top.
+  The partition's timing view gives its outputs their own arrivals, well ahead of their budgets, so the top's
+  repair does not see the budgets: the flow gives the worst paths from `chan_rd` and `chan_half` LVT gates by
+  rule, and the other ports' budgets are only checked, at placement and after routing. The budgets were derived
+  from run 56's top and not again since.
+- The DRC deck runs on a draw of each die's 10 um windows. On release 1.3's layouts five draws of the partition covered 136 of its 255
+  windows, and two of the top 111 of its 408 (`runs/release-1.3.rst`). Every draw was clean. Release 1.1's layouts had 154 of the partition's 255 windows and 177 of the top's 408 drawn
   (`runs/release-1.1.rst`). No draw covers the whole die.
+- The flow's routed repair picks the nets to mend by its own extraction, which gave one net of the top's first
+  development layout 255 ps of slew where sign-off's extraction gave 351 ps against 320 (`runs/release-1.3.rst`,
+  run 63). The released layouts have no pin over the limit, but a later layout can meet the same gap.
 - Mutants: `leaf_after` stuck at 0 in the issue unit survives. No schedule that we know of reaches the
   state it changes; the argument is in `runs/mutants.rst`, and its proof (`make prove-mutants
   PROOF_TASKS=walk`) is undecided. The sign-off's draws still count the core clock enable and the copy
   store's queue term as survivors: the first is caught by the power-off run, a check that the sign-off
   bench cannot hold, and the second is proved to change nothing by `make prove-mutants`, which the
   sign-off's own proof did not decide.
+- The new tests of release 1.3 leave cases out (each listed in `runs/release-1.3.rst`): which answer each
+  offset of a window read cut by `rst_dec_n` must get, HARQ decodes with rate-0 nodes over copied bits,
+  `dec_valid` across `rst_dec_n`, and offsets within a clock cycle. Two statements of the documents rest on
+  reading the RTL only.
 - Reset pulses: `rst_dec_n` and `hresetn` must each stay low for at least two cycles of their clock
   (interface notes, clocks and resets).
 - A reset of both domains together in the middle of a wake counts as a power-up, so `pwr_sleep_ack` can then
@@ -106,16 +115,12 @@ every figure that involves an SRAM, power and IR drop among them, is an estimate
   A `rst_dec_n` that reaches the sequencer in the last cycles of a wake resets a block that is already awake.
 - Window writes to the schedule and bit-type memories take 7.36 hclk cycles a word, so a full HARQ reload
   of 512 words takes 9.4 us (measured by `make reload-rate`).
-- Spare cells after release 1.2: the three used sets leave the north-west corner of the top 58.9 um from
-  the nearest whole set, against the 20 um to which the sets were placed; the spare check reports it and
-  does not hold it. The used spare flops are on no scan chain, so scan misses the three new registers.
 - Firmware still cannot see the end of the row writes: `LOAD_ACTIVE` can fall before a codeword's last row
   is in the channel memory, and only `SLOT_LOADED` says that it is complete. The loader's held slot and
   kept flag have no reset (no port sees it; the loader reloads them while idle).
-- The ECO's proof takes 20 s, but hand-planted faults in the changed logic took eqcheck 1,036 s to find or
-  stayed undecided at its budget (a failure), so a fault there may fail without a trace.
 - CI's lanes ask for up to 20 threads for a few seconds at a time (the sign-off command's own compiles and
-  eqcheck's helpers); under heavy load from other jobs CI takes as long as its share of the machine allows.
+  the equivalence tool's helpers); under heavy load from other jobs CI takes as long as its share of the
+  machine allows.
 - The channel macros are read twice for each root row, once for each half, which costs macro power but no
   cycles.
 - The layout tool reads the UPF, but not its power-state expressions, and knows no isolation cell in the
@@ -138,12 +143,12 @@ log and status go to `build/ci/`, and `build/ci/summary.txt` ends with the count
 `.ci/run` installs what it needs and calls it. `make model` runs the protocol models (outside CI, about 3
 minutes), and `make prove-mutants` the proof behind one surviving mutant (under a minute).
 
-`make signoff` builds the layouts and signs them off (about two and a half to three hours). It empties the layout folders, rebuilds the
+`make signoff` builds the layouts and signs them off (about an hour and a half on 8 threads). It empties the layout folders, rebuilds the
 partition with its views and then the top from the checked-out commit to GDS (a few minutes each), runs the
 sign-off whole on `pdec_core` and then on `pdec`, and then every project check on the routed top (flat
 timing, clock insertion and skew, summed IR drop, bump points, port budgets at the placed and the routed top,
 floorplan, spare cells, SLVT share, scan shift, four-state start-up, isolation, the power-off run on the
-routed netlist, and eqcheck's proof of the routed top against the RTL). Every step runs even after a
+routed netlist, and the equivalence tool's proof of the routed top against the RTL). Every step runs even after a
 failure, and the target fails if any step fails. It ends with a line a step, giving the verdict and main
 figure, also written to `build/signoff/summary.txt`. `make signoff-checks` runs the project checks alone on
 the layouts already built. The top's `levels` check needs a whole run of the partition on the partition's
