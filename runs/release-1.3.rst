@@ -300,8 +300,8 @@ The deck runs on a draw of each die's 10 um windows, and each ``--seed``
 draws others. Besides the whole runs' own draws, sign-off runs of the
 ``drc`` check alone (``--only drc --seed N -j 4``, each with its own
 ``--out``) drew the partition's layout four more times (seeds 2 to 5, on run
-65's build, whose partition equals run 66's) and the top's once more (seed
-2, on run 66's build). Every draw was clean. The windows were told apart by
+65's build, whose partition equals run 66's) and the top's three more times
+(seeds 2 to 4, on run 66's build). Every draw was clean. The windows were told apart by
 a short scratch script over the window files (not part of the project),
 which places each by the median centre of its layers' shapes.
 
@@ -309,10 +309,12 @@ which places each by the median centre of its layers' shapes.
 level      draws                  new windows a draw        distinct windows
 =========  =====================  ========================  ================
 pdec_core  run 65, seeds 2 to 5   51, 35, 24, 14, 12        136 of 255
-pdec       run 66, seed 2         82, 29                    111 of 408
+pdec       run 66, seeds 2 to 4   82, 29, 20, 10            141 of 408
 =========  =====================  ========================  ================
 
-Each partition draw took about 8 minutes and the top's 18 on 4 threads. No
+Each partition draw took about 8 minutes and each of the top's 18 on 4
+threads. The draws add fewer new windows each time, since each favours
+windows with more signal wires. No
 draw covers the whole die.
 
 CI on the release commit
