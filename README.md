@@ -92,9 +92,10 @@ that involves an SRAM, power and IR drop among them, is an estimate.
   repair does not see the budgets: the flow gives the worst paths from `chan_rd` and `chan_half` LVT gates by
   rule, and the other ports' budgets are only checked, at placement and after routing. The budgets were derived
   from run 56's top and not again since.
-- The DRC deck runs on a draw of each die's 10 um windows. On release 1.3's layouts five draws of the partition covered 136 of its 255
-  windows, and four of the top 141 of its 408 (`runs/release-1.3.rst`). Every draw was clean. Release 1.1's layouts had 154 of the partition's 255 windows and 177 of the top's 408 drawn
-  (`runs/release-1.1.rst`). No draw covers the whole die.
+- The DRC deck runs on a draw of each die's 10 um windows. On release 1.3's layouts five draws of the
+  partition covered 136 of its 255 windows, and four of the top 141 of its 408 (`runs/release-1.3.rst`).
+  Every draw was clean. Release 1.1's layouts had 154 of the partition's 255 windows and 177 of the top's
+  408 drawn (`runs/release-1.1.rst`). No draw covers the whole die.
 - The flow's routed repair picks the nets to mend by its own extraction, which gave one net of the top's first
   development layout 255 ps of slew where sign-off's extraction gave 351 ps against 320 (`runs/release-1.3.rst`,
   run 63). The released layouts have no pin over the limit, but a later layout can meet the same gap.
