@@ -482,6 +482,66 @@
     wake_request();
     firmware_ready(1'b0);
     run_steps('{coded + 4}, '{0}, 1'b1, 1);
+
+    // hresetn with the channel idle and the core awake, at several points of the copy cycle
+    for (int offset = 0; offset < 8; offset++)
+      reset_ahb_idle(offset);
+  endtask
+
+  // STATUS read in every cycle after hresetn alone. Until the first status copy it reads the reset view
+  // (ASLEEP); the first copy shows AWAKE with STALE and BUSY still 1, and STALE falls with the second copy.
+  // Read k shows the state after edge k + 1, edge 1 being the first that samples hresetn high.
+  task automatic reset_ahb_idle(input int offset);
+    localparam int READS = 20;
+    int first_copy;
+    int fresh;
+    logic [31:0] status;
+    string trial;
+    trial = $sformatf("hresetn with the channel idle, trial %0d", offset);
+    pause_watch();
+    expect_status(ST_POWER_MASK | (32'h1 << ST_CMD_BUSY) | (32'h1 << ST_STALE), POWER_AWAKE << 4,
+                  $sformatf("%s, before the reset", trial));
+    ahb_cycles(offset);
+    ahb_reset(3);
+    ahb_begin();
+    repeat (READS)
+      ahb_push_read(REG_STATUS);
+    ahb_run(1'b1);
+    first_copy = -1;
+    fresh = -1;
+    foreach (ahb_list[k]) begin
+      status = ahb_list[k].rdata;
+      if (ahb_list[k].error) begin
+        fail($sformatf("%s: STATUS read %0d got ERROR", trial, k));
+        return;
+      end
+      if (first_copy < 0 && status[5:4] == 2'(POWER_ASLEEP)) begin
+        if (status[15:0] !== 16'h0023)
+          fail($sformatf("%s: STATUS read %0d is 0x%08h, expected the reset value 0x0023 below bit 16",
+                         trial, k, status));
+        continue;
+      end
+      if (first_copy < 0) begin
+        first_copy = k;
+        if (status[ST_STALE] !== 1'b1 || status[ST_BUSY] !== 1'b1)
+          fail($sformatf("%s: the first status copy (read %0d, 0x%08h) shows STALE %b BUSY %b, expected both 1",
+                         trial, k, status, status[ST_STALE], status[ST_BUSY]));
+      end
+      if (status[5:4] != 2'(POWER_AWAKE))
+        fail($sformatf("%s: STATUS read %0d is 0x%08h after the first copy, expected AWAKE", trial, k, status));
+      if (fresh < 0 && !status[ST_STALE])
+        fresh = k;
+      else if (fresh >= 0 && (status[ST_STALE] || status[ST_BUSY]))
+        fail($sformatf("%s: STATUS read %0d is 0x%08h, STALE or BUSY back to 1 with no command", trial, k, status));
+    end
+    if (first_copy < 0)
+      fail($sformatf("%s: no status copy in %0d reads", trial, READS));
+    else if (fresh < 0)
+      fail($sformatf("%s: STALE still 1 after %0d reads", trial, READS));
+    else if (fresh + 1 > 13)
+      fail($sformatf("%s: STALE fell at edge %0d, more than 12 hclk cycles after edge 1", trial, fresh + 1));
+    else
+      note($sformatf("%s: first copy at edge %0d, STALE fell at edge %0d", trial, first_copy + 1, fresh + 1));
   endtask
 
   // CONFIGURATION AND REGISTER ACCESS
