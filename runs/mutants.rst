@@ -285,6 +285,31 @@ the PCR margin sum, ``start`` in the length load and ``frame_valid[1]`` in the f
 of the changed loader and queue logic survived; four hand-drawn mutants of the review's findings are each
 caught by the patched bench (``runs/eco.rst``).
 
+Status freshness after ``hresetn``
+----------------------------------
+
+The freshness count of the hclk status, reset to 1 instead of 2 after ``hresetn`` with the command channel
+idle (``pdec_ahb.sv:386``, ``cmd_req ? 2'd3 : 2'd1``), makes ``STALE``, and with it ``BUSY``, fall with the
+first status copy after the reset instead of the second. At the ports it shows only between those two copies.
+
+The ``reset_ahb`` run ends with eight trials of ``hresetn`` alone with the channel idle and the core awake,
+each after a different wait. It reads ``STATUS`` in each of the 20 cycles after the reset and expects the
+reset view (``POWER`` = ASLEEP) until the first copy, ``STALE`` and ``BUSY`` at 1 in the first read that
+shows the copy (``POWER`` = AWAKE), ``STALE`` fallen at most 12 ``hclk`` cycles after the first edge that
+samples ``hresetn`` high, and never back to 1. Edges are counted from that edge as edge 1. We wrote the fault
+into a copy of the RTL by hand (it was not kept) and ran ``+test=reset_ahb`` under the simulator and under
+Verilator with seed 1.
+
+=================  ===========================================================================
+RTL                ``reset_ahb`` at seed 1
+=================  ===========================================================================
+with the fault     fails: "the first status copy (read 2, 0x00000000) shows STALE 0 BUSY 0,
+                   expected both 1", in all eight trials under the simulator, and in the first
+                   under Verilator, which stops at the first failure
+as committed       passes under both; the first copy shows at edge 3 and ``STALE`` falls at edge
+                   9 to 11
+=================  ===========================================================================
+
 Open
 ----
 
