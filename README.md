@@ -82,7 +82,7 @@ that involves an SRAM, power and IR drop among them, is an estimate.
 | Power intent | clamps on every core output | 172 of 172 clamps kept, enabled from the isolation register and `test_mode` | `make check-isolation` |
 | Power-off run | outputs known, retransmission bit-exact | pass on RTL, mixed, synthesized and routed netlists of release 1.3 | `make check-poweroff` |
 | Scan | every chain shifts | 8 chains of 1,099 to 1,100 through the partition, top chains of 820, 820, 821 and 348; 4,624 shifts | `make check-scan` |
-| CI | about 20 minutes | 7 of 7 parts pass in 14.5 minutes on a clean clone of the release commit with an empty HOME, the machine otherwise quiet | `.ci/run` |
+| CI | about 20 minutes | 7 of 7 parts pass in 14.4 minutes on a clean clone of `614c753` (the release with the bench's `reset_ahb` trials after `hresetn` with the channel idle) with an empty HOME, the machine otherwise quiet | `.ci/run` |
 
 ## What is open
 
